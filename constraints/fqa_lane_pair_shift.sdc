@@ -22,7 +22,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 
 # drivers and loads
-# every input is driven by a repeater, register or lockup latch of the top
+# every input is driven by a repeater of the top or the tester's channel
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 # a top-level wire of up to 40 um and one cell input
 set_load 10 [all_outputs]
@@ -30,7 +30,7 @@ set_load 10 [all_outputs]
 set scan_outside [at_mean_arrival scan_clk]
 
 # scan chains
-# the top's 4 ns tester budget, the top's own wire and lockup latch fitting in the rest of the half period
+# the tester's 4 ns against this partition's own phase, the top's wire fitting in the rest
 set_input_delay {*}$scan_outside -max 4000 [get_ports scan_in*]
 set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan_outside -max 4000 [get_ports scan_out*]

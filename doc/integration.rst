@@ -138,8 +138,9 @@ program sets it for each part over AXI before test:
 2. Raise test_mode. TEST_CONTROL is frozen while test_mode is 1, and neither an AXI
    write nor a reset changes it. The AXI slave then runs on scan_clk, and no normal
    AXI traffic is supported.
-3. Shift at 100 MHz with scan_en at 1. The scan ports have 4 ns of input and output
-   delay against scan_clk.
+3. Shift at 100 MHz with scan_en at 1. Each chain's ports have 4 ns of input and
+   output delay against the phase that shifts it (table below), so the tester drives
+   and strobes the four groups of partition chains a quarter period apart.
 4. Capture with scan_en at 0. Only the phase selected in CAPTURE_MASK pulses, and
    only one phase is captured at a time.
 5. To capture another phase, lower test_mode, write TEST_CONTROL again and raise
@@ -153,9 +154,11 @@ tested by the chains.
 Scan ports
 ==========
 
-scan_in and scan_out have N = 32 + TOP_CHAINS bits, 40 with the present TOP_CHAINS
-of 8. The final TOP_CHAINS is set at scan insertion and is given with the chain
-definitions handed over with the block.
+scan_in and scan_out have N = 32 + TOP_CHAINS bits, 42 with TOP_CHAINS of 10. The
+chain definitions handed over with the block give each chain's flops in order. A
+chain's scan_out repeats its scan_in after as many shift cycles as the chain has
+flops. Because every chain stays on one phase from port to port, the block has no
+lockup latch, and the tester times each chain's ports against that phase.
 
 .. list-table::
    :header-rows: 1

@@ -16,8 +16,7 @@ partition i/2, and its descriptor and decision bits are the slices given below.
 Ports
 =====
 
-N is 32 + TOP_CHAINS, where TOP_CHAINS is a localparam of fqa_pkg (8 at present,
-so N = 40). Ports marked clk are sampled and driven at rising edges of clk, and
+N is 32 + TOP_CHAINS, where TOP_CHAINS is a localparam of fqa_pkg (10, so N = 42). Ports marked clk are sampled and driven at rising edges of clk, and
 ports marked aclk at rising edges of aclk.
 
 .. list-table::

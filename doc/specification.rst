@@ -606,8 +606,10 @@ Chains
 Each partition has 8 chains (scan_in[7:0] to scan_out[7:0], tied low in its RTL until
 insertion). The top has N = 32 + TOP_CHAINS chains. Bits [8k+7:8k] are the chains of
 partition k, and bits [N-1:32] are the top's own. TOP_CHAINS is a localparam of
-fqa_pkg, at first 8, and is set at insertion so that every chain of the block lies
-within 10% of the mean length. The registers of the top that run on aclk are in the
+fqa_pkg. It is 10, so N = 42, because the top's 4,558 flops (trial netlist) in 10 chains
+give about 456 flops a chain against 454 to 455 in a partition's chains, and every
+chain of the block lies within 10% of the mean length. With 8 the top's chains would
+be about 570 flops long, 19% over the mean. The registers of the top that run on aclk are in the
 top's chains and shift on p0 like the rest of the top.
 
 Stagger
@@ -678,9 +680,14 @@ replaced by those of the placed line.
 Lockup latches
 --------------
 
-Wherever a chain passes from one phase to another, the scan ports included, a lockup
-latch holds the data until the receiving phase has captured it. Hold must be met in
-shift at SS and FF with these latches in place.
+No chain passes from one phase to another, so the block needs no lockup latch. Each
+partition's chains run from its own scan ports through its own flops on its own phase,
+and the top's chains run through the top's own flops, which all shift on p0, those on
+aclk included. The tester drives and strobes the ports of partition k's chains
+(scan_in[8k+7:8k] and scan_out[8k+7:8k]) against phase k, and those of the top's
+chains against p0, as the integration notes state. The chain script traces every
+flop's clock back to its phase root and stops on a flop of any other phase, where a
+lockup latch would be needed. Hold must be met in shift at SS and FF.
 
 Frozen test control
 -------------------
@@ -732,7 +739,7 @@ M7, the top's only layer above the partitions, is vertical.
    * - west
      - aclk, rst_n, axi_rst_n, s_axi_*, scan_clk, test_mode, scan_en, scan_in,
        scan_out
-     - 206 at N = 40
+     - 210 at N = 42
 
 The west region holds the round master, the counters with their eight SRAMs, the
 register file, and the clock and test control. The partitions route on M1 to M6 and

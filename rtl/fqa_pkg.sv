@@ -7,7 +7,7 @@ package fqa_pkg;
   localparam int QUEUES = 64;
   localparam int SETS = 128;
   localparam int PAIR_CHAINS = 8;
-  localparam int TOP_CHAINS = 8;
+  localparam int TOP_CHAINS = 10;
   localparam int CHAINS = PAIRS * PAIR_CHAINS + TOP_CHAINS;
 
   // descriptor fields

@@ -40,7 +40,7 @@ reason = "board resets, asserted and released at any time; each has its own two-
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are inserted on the placed database"
+reason = "scan flops and chains are inserted on the placed database; no chain crosses a phase, so there are no lockup latches"
 
 # scan_clk also runs the capture gates' enable registers in func mode
 [[timing.clock]]
