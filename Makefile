@@ -8,7 +8,7 @@ HASHES := build/flow_hash
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: synth floorplan pdn ir scan global_place place chains cts global_route route final gds views ci-flow check-floorplan check-constraints check-cases FORCE
+.PHONY: synth floorplan pdn ir scan global_place place chains cts global_route route eco final gds views ci-flow check-floorplan check-constraints check-cases FORCE
 
 # content hashes
 # a stage depends on the hashes of its inputs. A hash file is rewritten only when the
@@ -90,7 +90,8 @@ $(eval $(call stage,cts.odb,$(BUILD)/cts_slow.odb flow/hold.tcl constraints/$(LE
 $(eval $(call stage,global_route_slow.odb,$(BUILD)/cts.odb flow/global_route.tcl constraints/$(LEVEL)_func.sdc,flow/global_route.tcl))
 $(eval $(call stage,global_route.odb,$(BUILD)/global_route_slow.odb flow/hold.tcl constraints/$(LEVEL)_func.sdc,flow/hold.tcl))
 $(eval $(call stage,routed.odb,$(BUILD)/global_route.odb flow/detail_route.tcl,flow/detail_route.tcl))
-$(eval $(call stage,final.odb,$(BUILD)/routed.odb flow/final.tcl constraints/$(LEVEL)_func.sdc,flow/final.tcl))
+$(eval $(call stage,eco.odb,$(BUILD)/routed.odb flow/eco.tcl constraints/$(LEVEL)_func.sdc,flow/eco.tcl))
+$(eval $(call stage,final.odb,$(BUILD)/eco.odb flow/final.tcl constraints/$(LEVEL)_func.sdc,flow/final.tcl))
 
 # hold at the fast corner, in a session of its own after each repair at the slow corner
 $(BUILD)/cts.odb: export HOLD_FROM := cts_slow
@@ -144,6 +145,7 @@ chains: $(BUILD)/chains.odb
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/routed.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(addprefix build/fqa_lane_pair/views/fqa_lane_pair,.lef _slow.lib _typical.lib _fast.lib)
@@ -236,3 +238,15 @@ picture-%: build/%/placed.odb
 	LEVEL=$* openroad -no_init -no_splash -exit build/$*/pictures/def.tcl > build/$*/pictures/def.log 2>&1
 	klayout -zz -rd layout=build/$*/pictures/placed.def -rd lefs=$(PICTURE_LEFS_$*) \
 		-rd png=build/$*/pictures/placed.png -r scripts/layout_picture.py
+
+# IR drop of the routed levels in both modes, and the block's drop at 1.25 times the
+# heavier load of each level, the two levels' drops added
+ir-routed:
+	@mkdir -p build/fqa_lane_pair/logs build/fqa_top/logs
+	for mode in func shift; do \
+		IR_STAGE=final IR_MODE=$$mode LEVEL=fqa_lane_pair openroad -threads $(THREADS) -no_init -no_splash -exit flow/ir.tcl \
+			> build/fqa_lane_pair/logs/ir_final_$$mode.log 2>&1 || { tail -20 build/fqa_lane_pair/logs/ir_final_$$mode.log; exit 1; }; \
+		IR_STAGE=final IR_MODE=$$mode LEVEL=fqa_top openroad -threads $(THREADS) -no_init -no_splash -exit flow/ir.tcl \
+			> build/fqa_top/logs/ir_final_$$mode.log 2>&1 || { tail -20 build/fqa_top/logs/ir_final_$$mode.log; exit 1; }; \
+	done
+	python3 scripts/ir_combined.py build/fqa_lane_pair/reports build/fqa_top/reports

@@ -34,9 +34,49 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend lengths [expr {$flop_count / $scan_chains + ($chain < $flop_count % $scan_chains)}]
 }
 
+# one phase a chain
+# every flop of the level must shift on one of the phase roots that its settings name,
+# found by tracing its clock pin back through clock gates and buffers. A flop on any
+# other root would need a lockup latch that the chains do not have.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return "unconnected"
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      return [clock_root [$inst findITerm CLK]]
+    }
+    if {[regexp {^(BUF|INV|CKINV)} $master]} {
+      return [clock_root [$inst findITerm A]]
+    }
+    return [$inst getName]
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return [[lindex [$net getBTerms] 0] getName]
+  }
+  return "undriven"
+}
+set off_phase 0
+foreach name $flops {
+  set root [clock_root [[$block findInst $name] findITerm CLK]]
+  if {$root ni $shift_phase_roots} {
+    puts "flop $name shifts on $root"
+    incr off_phase
+  }
+}
+if {$off_phase > 0} {
+  error "$off_phase flops shift on a clock other than $shift_phase_roots"
+}
+
 # chain order
-# the chains of scan_in[3:0] take the west half and those of scan_in[7:4] the east half,
-# each chain a vertical stripe of the flops sorted by x. A chain runs up and down
+# the chains of a partition's scan_in[3:0] take the west half and those of scan_in[7:4]
+# the east half, each chain a vertical stripe of the flops sorted by x. A chain runs up and down
 # alternate columns of its stripe, so that it starts and ends at the south edge where
 # its ports are.
 set sorted [sort_by $flops x]
@@ -55,14 +95,38 @@ foreach length $lengths {
   lappend chain_flops $order
 }
 
+# synchronizers
+# a synchronizer's first stage goes right ahead of its second stage, so that it drives
+# nothing but that stage, in shift as in func
+foreach meta [lsearch -all -inline -regexp $flops {_sync\.meta}] {
+  set second [string map {_sync.meta _sync.q} $meta]
+  set chains_left {}
+  foreach order $chain_flops {
+    lappend chains_left [lsearch -all -inline -not -exact $order $meta]
+  }
+  set chain_flops {}
+  foreach order $chains_left {
+    set position [lsearch -exact $order $second]
+    if {$position >= 0} {
+      set order [linsert $order $position $meta]
+    }
+    lappend chain_flops $order
+  }
+}
+set lengths [lmap order $chain_flops {llength $order}]
+if {[tcl::mathop::+ {*}$lengths] != $flop_count} {
+  error "the chains hold [tcl::mathop::+ {*}$lengths] of $flop_count flops"
+}
+
 # stitching
 # SDFH has only QN, so every flop passes its complement to the next. A chain of odd
 # length ends in an inverter in place of the port buffer, so that scan_out repeats
-# scan_in. The partition has one clock, and every flop shifts on it, the gated ones
-# through their clock gates' test enable, so no chain needs a lockup latch.
+# scan_in. Chain c of the level runs from scan_in[c + scan_port_offset], the top's own
+# chains from bit 32 on, since bits 0 to 31 go straight to the partitions.
 set stale_nets {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set port [expr {$chain + $scan_port_offset}]
+  set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
   foreach name [lindex $chain_flops $chain] {
     set flop [$block findInst $name]
     set scan_input [$flop findITerm SI]
@@ -76,7 +140,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous [$output getNet]
   }
 
-  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set port_net [[$block findBTerm "scan_out\[$port\]"] getNet]
   set port_cell [[lindex [$port_net getITerms] 0] getInst]
   set port_input [$port_cell findITerm A]
   lappend stale_nets [$port_input getNet]
@@ -124,16 +188,17 @@ puts $table "# then: chain position flop polarity"
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set names [lindex $chain_flops $chain]
   set length [llength $names]
-  puts $scandef "- chain$chain"
+  set port [expr {$chain + $scan_port_offset}]
+  puts $scandef "- chain$port"
   puts $scandef "  + COMMONSCANPINS ( IN SI ) ( OUT QN )"
-  puts $scandef "  + START PIN scan_in\[$chain\]"
+  puts $scandef "  + START PIN scan_in\[$port\]"
   puts $scandef "  + ORDERED"
   foreach name $names {
     puts $scandef "    $name"
   }
-  puts $scandef "  + STOP PIN scan_out\[$chain\] ;"
-  set port_cell [[lindex [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] 0] getInst]
-  puts $table "chain $chain scan_in\[$chain\] scan_out\[$chain\] $length [[$port_cell getMaster] getName]"
+  puts $scandef "  + STOP PIN scan_out\[$port\] ;"
+  set port_cell [[lindex [[[$block findBTerm "scan_out\[$port\]"] getNet] getITerms] 0] getInst]
+  puts $table "chain $port scan_in\[$port\] scan_out\[$port\] $length [[$port_cell getMaster] getName]"
   puts "figure chain_${chain}_length $length"
 }
 puts $scandef "END SCANCHAINS"
@@ -143,7 +208,7 @@ close $scandef
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set position 0
   foreach name [lindex $chain_flops $chain] {
-    puts $table "$chain $position $name [expr {$position % 2 ? "-" : "+"}]"
+    puts $table "[expr {$chain + $scan_port_offset}] $position $name [expr {$position % 2 ? "-" : "+"}]"
     incr position
   }
 }

@@ -1,6 +1,9 @@
 set root [file normalize [file dirname [info script]]/..]
 set level $::env(LEVEL)
 set build $root/build/$level
+if {[info exists ::env(BUILD_DIR)]} {
+  set build [file normalize $::env(BUILD_DIR)]
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $root/flow/$level/settings.tcl
 

@@ -12,13 +12,44 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# SRAM clock pins
+# macro clock pins
 # the tree builder puts macros on a tree of their own, which clocks them well ahead of
-# the registers, so their clock pins are left out of the tree and joined to it afterwards
+# the registers, so the SRAMs' and partitions' clock pins are left out of the tree and
+# joined to it afterwards
+set srams {}
+set sram_root_nets {}
+set partitions {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [[$inst getMaster] getName]
+  if {$master in $sram_masters} {
+    lappend srams $inst
+    lappend sram_root_nets [[[$inst findITerm rclk] getNet] getName]
     foreach name {rclk wclk} {
       [$inst findITerm $name] disconnect
+    }
+  } elseif {[info exists partition_master] && $master eq $partition_master} {
+    set pin [$inst findITerm clk]
+    lappend partitions [list $inst [$pin getNet]]
+    $pin disconnect
+  }
+}
+set sram_root_nets [lsort -unique $sram_root_nets]
+if {[llength $sram_root_nets] != 1} {
+  error "the SRAMs hang on [llength $sram_root_nets] clock nets: $sram_root_nets"
+}
+
+# clock pins held out of the tree
+# pins of the cells that held_clock_pins names are joined again after the tree, so that
+# the tree builder neither buffers nor delays the branches behind them
+set held {}
+foreach {pattern pins} $held_clock_pins {
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      foreach name $pins {
+        set iterm [$inst findITerm $name]
+        lappend held [list $iterm [$iterm getNet]]
+        $iterm disconnect
+      }
     }
   }
 }
@@ -27,20 +58,17 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 set_propagated_clock [all_clocks]
+foreach entry $held {
+  lassign $entry iterm net
+  $iterm connect $net
+}
 estimate_parasitics -placement
 
-# SRAM clock branch
-# the SRAMs hang on a branch of their own from the clock port, with a buffer beside each
-# SRAM, since their clock pins take 25 fF each, one buffer for each column of SRAMs and
-# a root buffer at the port. The branch is shorter than the register tree, and delay
-# buffers ahead of the register tree then set the SRAMs' lead on the registers' mean
-# arrival to sram_clock_lead, as the SRAM read path is timed (the specification, section
-# Timing budgets). Arrivals are those of the slow corner.
-proc clock_arrival {pin_name corner} {
+proc clock_arrival {pin_name corner {clock clk}} {
   sta::worst_slack_cmd max
   set pin [get_pins $pin_name]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  return [sta::time_sta_ui [dict get $times clk $corner]]
+  return [sta::time_sta_ui [dict get $times $clock $corner]]
 }
 
 proc mean_sram_lead {corner} {
@@ -70,24 +98,106 @@ proc add_clock_net {name} {
   return $net
 }
 
-set port_net [$block findNet clk]
-set port_box [[$block findBTerm clk] getBBox]
-set port_x [$port_box xMin]
-set port_y [expr {[[$block getCoreArea] yMin] + $dbu}]
-set register_loads [$port_net getITerms]
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# where a clock net starts, its port or its driving cell
+proc net_source {net} {
+  global block dbu
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [$box xMin] [expr {max([$box yMin], [[$block getCoreArea] yMin] + $dbu)}]]
+}
+
+# delay ahead of a clock net's loads
+# buffers go between the net and all its loads while the measure, which the delay
+# raises, falls short of the target, first one, then as many as the gap takes at the
+# delay that the last ones gave, less one. The last buffer then takes the size of
+# delay_buffers that comes closest. Returns the number of buffers.
+proc delay_loads {net prefix measure target} {
+  global db clock_buffer delay_buffers
+  lassign [net_source $net] x y
+  set loads [net_loads $net]
+  set count 0
+  set step 0.0
+  set value [{*}$measure]
+  while {$value < $target} {
+    set batch 1
+    if {$step > 0.0} {
+      set batch [expr {max(1, int(($target - $value) / $step) - 1)}]
+    }
+    if {$count + $batch > 60} {
+      error "$prefix: 60 delay buffers leave [format %.1f $value] against [format %.1f $target]"
+    }
+    for {set index 0} {$index < $batch} {incr index} {
+      set delayed [add_clock_net ${prefix}_$count]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $delayed
+      }
+      set buffer [add_clock_buffer ${prefix}_buf_$count $clock_buffer $net $delayed $x $y]
+      set loads [list [$buffer findITerm A]]
+      incr count
+    }
+    set next [{*}$measure]
+    set step [expr {($next - $value) / $batch}]
+    set value $next
+  }
+  if {$count > 0} {
+    set best_master ""
+    set best_error 0
+    foreach master $delay_buffers {
+      $buffer swapMaster [$db findMaster $master]
+      set error [expr {abs([{*}$measure] - $target)}]
+      if {$best_master eq "" || $error < $best_error} {
+        set best_master $master
+        set best_error $error
+      }
+    }
+    $buffer swapMaster [$db findMaster $best_master]
+  }
+  return $count
+}
+
+proc negative {args} {
+  return [expr {-[{*}$args]}]
+}
+
+# SRAM clock branch
+# the SRAMs hang on a branch of their own from the net that clocked them, with a buffer
+# beside each SRAM, since their clock pins take 25 fF each, one buffer for each column of
+# SRAMs and a root buffer at the net's source. Delay buffers ahead of the register tree,
+# or of the branch, then set the SRAMs' lead on the registers' mean arrival to
+# sram_clock_lead, as the SRAM read path is timed (the specification, section Timing
+# budgets). Arrivals are those of the slow corner.
+set sram_root [$block findNet [lindex $sram_root_nets 0]]
+lassign [net_source $sram_root] root_x root_y
+set register_root [add_clock_net clk_registers]
+foreach iterm [net_loads $sram_root] {
+  $iterm disconnect
+  $iterm connect $register_root
+}
+add_clock_buffer clk_register_root $clock_buffer $sram_root $register_root $root_x $root_y
 
 # the SRAMs of a column share the x of their clock pins
-set srams {}
 set columns {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend srams $inst
-    dict lappend columns [[[$inst findITerm rclk] getBBox] xMin] $inst
-  }
+foreach inst $srams {
+  dict lappend columns [[[$inst findITerm rclk] getBBox] xMin] $inst
 }
 
 set trunk [add_clock_net sram_clk_trunk]
-add_clock_buffer sram_clkroot $clock_buffer $port_net $trunk $port_x $port_y
+add_clock_buffer sram_clkroot $clock_buffer $sram_root $trunk $root_x $root_y
 set column_index 0
 set tap_index 0
 dict for {pin_x members} $columns {
@@ -115,36 +225,15 @@ dict for {pin_x members} $columns {
 }
 puts "figure sram_clock_lead_undelayed_ps [format %.1f [mean_sram_lead slow]]"
 
-# register tree delay
-# buffers go one at a time between the port and the register tree while the lead falls
-# short, and the last one then takes the size of delay_buffers that comes closest
-set delay_index 0
-set lead [mean_sram_lead slow]
-while {$lead < $sram_clock_lead} {
-  set net [add_clock_net clk_registers_$delay_index]
-  foreach iterm $register_loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  set delay_buffer [add_clock_buffer clk_delaybuf_$delay_index $clock_buffer $port_net $net $port_x $port_y]
-  set register_loads [list [$delay_buffer findITerm A]]
-  set lead [mean_sram_lead slow]
-  incr delay_index
+set register_delay [delay_loads $register_root clk_registers_delay {mean_sram_lead slow} $sram_clock_lead]
+set sram_delay [delay_loads $trunk sram_clk_delay {negative mean_sram_lead slow} [expr {-$sram_clock_lead}]]
+puts "figure clock_delay_buffers [expr {$register_delay + $sram_delay}]"
+puts "figure sram_clock_lead_ps [format %.1f [mean_sram_lead slow]]"
+
+# the level's own branches
+if {[file exists $root/flow/$level/clock_branches.tcl]} {
+  source $root/flow/$level/clock_branches.tcl
 }
-if {$delay_index > 0} {
-  set best_master ""
-  set best_error 0
-  foreach master $delay_buffers {
-    $delay_buffer swapMaster [$db findMaster $master]
-    set error [expr {abs([mean_sram_lead slow] - $sram_clock_lead)}]
-    if {$best_master eq "" || $error < $best_error} {
-      set best_master $master
-      set best_error $error
-    }
-  }
-  $delay_buffer swapMaster [$db findMaster $best_master]
-}
-puts "figure clock_delay_buffers $delay_index"
 
 global_connect
 detailed_placement

@@ -1,6 +1,6 @@
 set corners {slow}
 source [file dirname [info script]]/common.tcl
-load_design routed
+load_design eco
 
 set block [ord::get_db_block]
 

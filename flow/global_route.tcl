@@ -32,17 +32,17 @@ puts "figure global_route_tns_before_ps [format %.1f [sta::time_sta_ui [sta::tot
 puts "figure global_route_hold_slow_before_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 
 # repair at the slow corner
+# each repair is followed by a whole new global route, since the incremental router's
+# edge usage can underflow (GRT-0229) after repair_timing
 repair_design
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -congestion_report_file $build/reports/global_route_design_congestion.rpt
 estimate_parasitics -global_routing
 
-global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/global_route_repaired_congestion.rpt
+global_route -congestion_report_file $build/reports/global_route_repaired_congestion.rpt
 estimate_parasitics -global_routing
 check_placement -verbose
 

@@ -28,13 +28,12 @@ puts "figure $::env(HOLD_TO)_hold_fast_before_ps [format %.1f [sta::time_sta_ui 
 
 # repair at the fast corner
 # setup is far from binding here, so the slow corner is checked again by the next stage
-if {$routed} {
-  global_route -start_incremental
-}
+# a routed database is routed again as a whole, since the incremental router's edge
+# usage can underflow (GRT-0229) after repair_timing
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 if {$routed} {
-  global_route -end_incremental -congestion_report_file $build/reports/$::env(HOLD_TO)_congestion.rpt
+  global_route -congestion_report_file $build/reports/$::env(HOLD_TO)_congestion.rpt
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

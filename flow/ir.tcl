@@ -1,6 +1,15 @@
+# IR_STAGE names a routed database (final) in place of the floorplan, and IR_MODE the
+# load: func, the sustained workload, or shift, a random fill at 100 MHz
 set corners {typical}
 source [file dirname [info script]]/common.tcl
-load_design pdn
+set stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "pdn"}]
+set mode [expr {[info exists ::env(IR_MODE)] ? $::env(IR_MODE) : "func"}]
+if {$stage eq "pdn"} {
+  load_design pdn
+} else {
+  read_db $build/$stage.odb
+}
+set tag [expr {$stage eq "pdn" ? "" : "_${stage}_$mode"}]
 
 set block [ord::get_db_block]
 set supply 0.7
@@ -10,24 +19,39 @@ set_layer_rc -layer M8 -resistance 1.0e-2
 set_layer_rc -layer M9 -resistance 1.0e-2
 
 # cell positions
-# a coarse placement in this session only spreads the cells' current over the rows, and
-# the database is not written back.
-global_placement -density $place_density -overflow 0.3
-repair_ties
-detailed_placement
+# on the floorplan a coarse placement in this session only spreads the cells' current
+# over the rows, and the database is not written back
+if {$stage eq "pdn"} {
+  global_placement -density $place_density -overflow 0.3
+  repair_ties
+  detailed_placement
+} else {
+  set ::clock_tree_built 1
+  read_sdc $root/constraints/${level}_$mode.sdc
+  read_spef $build/final.spef
+}
 
 # load
-# the cells' power comes from the timer with every input toggling at the sustained
-# workload's rate. Each SRAM counts its planned power in place of its Liberty's
-# placeholder, and each partition the total of its own floorplan run. The solver adds an
-# instance's Liberty power to the power set for it, so the difference is what is set.
-set_power_activity -input -activity $input_activity
+# in func the cells' power comes from the timer with every input toggling at the
+# sustained workload's rate. In shift every net toggles in half the scan clock's cycles,
+# as a random fill does with every clock gate open, and each SRAM counts 0.1 mW. Each
+# SRAM counts its planned power in place of its Liberty's placeholder, and each
+# partition the total of its own run in the same mode. The solver adds an instance's
+# Liberty power to the power set for it, so the difference is what is set.
+if {$mode eq "shift"} {
+  set_power_activity -global -activity 0.5
+  foreach master [dict keys $macro_watts] {
+    dict set macro_watts $master 0.1e-3
+  }
+} else {
+  set_power_activity -input -activity $input_activity
+}
 tee -variable power_report -quiet {report_power -corner typical}
 regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> all_power
 regexp -line {^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> liberty_macro_power
 set cell_power [expr {$all_power - $liberty_macro_power}]
 if {[info exists partition_master]} {
-  set partition_report [open $root/build/fqa_lane_pair/reports/ir.txt]
+  set partition_report [open $root/build/fqa_lane_pair/reports/ir$tag.txt]
   regexp -line {^total_power_mw (\S+)} [read $partition_report] -> partition_mw
   close $partition_report
   dict set macro_watts $partition_master [expr {$partition_mw * 1e-3}]
@@ -59,7 +83,7 @@ proc write_bump_sources {net} {
   set rows [expr {int($height / $bump_pitch)}]
   set x0 [expr {($width - ($columns - 1) * $bump_pitch) / 2.0}]
   set y0 [expr {($height - ($rows - 1) * $bump_pitch) / 2.0}]
-  set file $build/reports/bumps_$net.loc
+  set file $build/reports/bumps_$net$tag.loc
   set out [open $file w]
   for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
@@ -82,12 +106,12 @@ foreach net {VDD VSS} {
   if {[info exists bump_pitch]} {
     set options [list -vsrc [write_bump_sources $net]]
   }
-  tee -variable ir_report [list analyze_power_grid -net $net -corner typical -voltage_file $build/reports/ir_$net.csv {*}$options]
+  tee -variable ir_report [list analyze_power_grid -net $net -corner typical -voltage_file $build/reports/ir_$net$tag.csv {*}$options]
   regexp -line {Worstcase IR drop:\s+(\S+)\s+V} $ir_report -> drop
   dict set results $net $drop
 }
 
-set report [open $build/reports/ir.txt w]
+set report [open $build/reports/ir$tag.txt w]
 puts $report "cell_power_mw [format %.2f [expr {$cell_power * 1e3}]]"
 puts $report "macro_power_mw [format %.2f [expr {$macro_power * 1e3}]]"
 puts $report "total_power_mw [format %.2f [expr {$total_power * 1e3}]]"

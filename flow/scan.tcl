@@ -13,13 +13,32 @@ set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
   error "no scan_en net"
 }
+# flops behind the clock gates in unscanned_clock_gates stay plain, since their clock
+# stops in test mode and they are kept out of the chains
+proc clock_gate_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
 set flops {}
+set unscanned 0
 foreach inst [$block getInsts] {
   if {[regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName]]} {
+    set gate [clock_gate_of $inst]
+    if {[lsearch -glob $unscanned_clock_gates $gate] >= 0} {
+      incr unscanned
+      continue
+    }
     lappend flops [$inst getName]
   }
 }
 set flops [lsort -dictionary $flops]
+puts "figure unscanned_flops $unscanned"
 
 set tie_net NULL
 set count 0

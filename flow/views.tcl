@@ -27,6 +27,13 @@ read_spef $build/views/fqa_lane_pair_$::env(VIEW_CORNER).spef
 puts "figure views_setup_$::env(VIEW_CORNER)_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts "figure views_hold_$::env(VIEW_CORNER)_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 
+# clock latency
+# the top's tree leads the partition's clock pin by the mean arrival at its registers
+set latency [open $build/views/fqa_lane_pair_$::env(VIEW_CORNER).latency w]
+puts $latency [format %.1f [mean_clock_arrival clk]]
+close $latency
+puts "figure views_clock_latency_$::env(VIEW_CORNER)_ps [format %.1f [mean_clock_arrival clk]]"
+
 # timing model, one corner per session
 write_timing_model -library_name fqa_lane_pair_$::env(VIEW_CORNER) -cell_name fqa_lane_pair \
   $build/views/fqa_lane_pair_$::env(VIEW_CORNER).lib

@@ -32,9 +32,12 @@ set sram_strap_pitch 1.08
 # an RVT tie, which the tie repair of synthesis' LVT ties leaves alone
 set scan_tie_cell TIELOx1_ASAP7_75t_R
 set flops_per_tie 32
+set unscanned_clock_gates {}
 
 # scan chains
 set scan_chains 8
+set scan_port_offset 0
+set shift_phase_roots {clk}
 set chain_columns 4
 set scan_out_inverter INVx2_ASAP7_75t_L
 
@@ -53,6 +56,7 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set clock_cluster_size 40
 set clock_cluster_diameter 80
 set sram_clock_lead 60
+set held_clock_pins {}
 set delay_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
 # routing
@@ -60,6 +64,10 @@ set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+
+# post-route repair
+# hold on extracted wires, with room for the few picoseconds that flat timing loses
+set eco_hold_margin 12
 
 # fill
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

@@ -13,7 +13,9 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set grid_step 0.432
 set south_channel 10.26
-set north_margin 2.16
+# the strip above the partitions holds the descriptor ports' buffers, 3 um of rows
+# beyond the 2 um halo that the taps keep around every macro
+set north_margin 5.4
 set partition_channel 8.64
 
 # counter SRAMs
@@ -41,15 +43,43 @@ set bump_pad 16.0
 # an RVT tie, which the tie repair of synthesis' LVT ties leaves alone
 set scan_tie_cell TIELOx1_ASAP7_75t_R
 set flops_per_tie 32
+# the test control register stays out of the chains, behind its gate that test_mode stops
+set unscanned_clock_gates {u_regfile.u_test_gate.u_cell}
+
+# scan chains
+# ten chains of about 456 flops on p0 from scan_in[32] on, beside the partitions' 454 to 455
+set scan_chains 10
+set scan_port_offset 32
+set chain_columns 4
+set scan_out_inverter INVx2_ASAP7_75t_L
+set shift_phase_roots {u_clock_control.u_clk_mux.u_cell u_clock_control.u_aclk_mux.u_cell}
 
 # placement
 set place_density 0.60
 set cell_padding 0
 set setup_margin 0
 
+# clock tree
+# the counter SRAMs lead the top's registers as in the partitions. Partition clock pins are
+# fed by their own lines of buffers, and the clocks' trees are balanced to within
+# clock_balance_tolerance (ps) at their muxes.
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_cluster_size 40
+set clock_cluster_diameter 80
+set sram_clock_lead 60
+set delay_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set clock_repeater_distance 80.0
+set clock_balance_tolerance 5.0
+set register_clock_muxes {clk u_clock_control.u_clk_mux.u_cell aclk u_clock_control.u_aclk_mux.u_cell}
+# the partitions' clock muxes stay out of the tree builder's reach, which would otherwise
+# delay them by the top's whole insertion delay
+set held_clock_pins {{^u_clock_control\.g_pair\W+\d\W+\.u_pair_mux\.u_cell$} {A1 B1}}
+set min_clock_layer M4
+
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 # floorplan IR estimate
 # each partition counts its own floorplan run's power (cells and SRAMs)
@@ -70,3 +100,7 @@ proc sram_orientation {inst} {
   global counter_orientation
   return $counter_orientation
 }
+
+# post-route repair
+# hold on extracted wires, with room for the few picoseconds that flat timing loses
+set eco_hold_margin 12

@@ -1,0 +1,79 @@
+set corners {slow fast}
+source [file dirname [info script]]/common.tcl
+load_design routed
+
+set block [ord::get_db_block]
+
+# extracted parasitics
+# both corners read the same extraction, since the kit has one rules file
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/reports/eco_before.spef
+set ::clock_tree_built 1
+read_sdc $root/constraints/${level}_func.sdc
+unset_case_analysis [get_ports {test_mode scan_en}]
+foreach corner $corners {
+  read_spef -corner $corner $build/reports/eco_before.spef
+}
+file delete $build/reports/eco_before.spef
+puts "figure eco_setup_before_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts "figure eco_hold_before_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+
+# hold repair
+# hold is repaired on extracted wires with a margin for the few picoseconds that the
+# partition loses in flat timing, and setup at the slow corner is kept. Only a database
+# with hold below that margin is changed.
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$hold_before < $eco_hold_margin} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -congestion_report_file $build/reports/eco_congestion.rpt
+
+  # detailed route
+  # the router does not take the unchanged nets' wires as they stand (a run that kept
+  # them ended with 10^6 shorts), so every signal wire is routed again along the
+  # updated guides
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "figure eco_nets_rerouted $rerouted"
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  check_antennas -report_file $build/reports/eco_antennas.txt
+
+  set violations 0
+  if {[file exists $build/reports/eco_drc.rpt]} {
+    set report [open $build/reports/eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+  }
+  puts "figure eco_drc_violations $violations"
+} else {
+  puts "figure eco_nets_rerouted 0"
+}
+
+# timing after the repair
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/reports/eco_after.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/reports/eco_after.spef
+}
+file delete $build/reports/eco_after.spef
+report_design_area
+puts "figure eco_setup_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts "figure eco_hold_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+
+write_db $build/eco.odb

@@ -1,0 +1,198 @@
+module scan_shift_tb;
+
+  localparam int TOP = `SCAN_TOP;
+  localparam int CHAINS = TOP ? 42 : 8;
+  localparam int EXTRA = 64;
+  localparam real PERIOD = 10.0;
+
+  logic              clk;
+  logic              aclk;
+  logic              scan_clk;
+  logic              rst_n;
+  logic              test_mode;
+  logic              scan_en;
+  logic [CHAINS-1:0] scan_in;
+  wire  [CHAINS-1:0] scan_out;
+
+  int lengths [CHAINS];
+  int phases [CHAINS];
+  bit pattern [CHAINS][1024];
+  int counts [CHAINS];
+  int errors [CHAINS];
+  int unknown [CHAINS];
+
+  if (TOP) begin : g_top
+    fqa_top dut (
+      .clk           (clk),
+      .aclk          (aclk),
+      .rst_n         (rst_n),
+      .axi_rst_n     (rst_n),
+      .desc_valid    ('0),
+      .desc_ready    (),
+      .desc_data     ('0),
+      .dec_valid     (),
+      .dec_data      (),
+      .drain_valid   (1'b0),
+      .drain_ready   (),
+      .drain_queue   ('0),
+      .s_axi_awvalid (1'b0),
+      .s_axi_awready (),
+      .s_axi_awaddr  ('0),
+      .s_axi_awprot  ('0),
+      .s_axi_wvalid  (1'b0),
+      .s_axi_wready  (),
+      .s_axi_wdata   ('0),
+      .s_axi_wstrb   ('0),
+      .s_axi_bvalid  (),
+      .s_axi_bready  (1'b0),
+      .s_axi_bresp   (),
+      .s_axi_arvalid (1'b0),
+      .s_axi_arready (),
+      .s_axi_araddr  ('0),
+      .s_axi_arprot  ('0),
+      .s_axi_rvalid  (),
+      .s_axi_rready  (1'b0),
+      .s_axi_rdata   (),
+      .s_axi_rresp   (),
+      .scan_clk      (scan_clk),
+      .test_mode     (test_mode),
+      .scan_en       (scan_en),
+      .scan_in       (scan_in),
+      .scan_out      (scan_out)
+    );
+  end else begin : g_pair
+    fqa_lane_pair dut (
+      .clk         (scan_clk),
+      .rst_n       (rst_n),
+      .desc_valid  ('0),
+      .desc_ready  (),
+      .desc_data   ('0),
+      .dec_valid   (),
+      .dec_data    (),
+      .full_drop   (),
+      .bcast_valid (1'b0),
+      .bcast_kind  (1'b0),
+      .bcast_queue ('0),
+      .bcast_value ('0),
+      .test_mode   (test_mode),
+      .scan_en     (scan_en),
+      .scan_in     (scan_in),
+      .scan_out    (scan_out)
+    );
+  end
+
+  // chain lengths
+  initial begin
+    int file;
+    int index;
+    int length;
+    file = $fopen("lengths.txt", "r");
+    if (file == 0) begin
+      $display("FAIL no lengths.txt");
+      $finish;
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      lengths[chain] = -1;
+    end
+    while ($fscanf(file, "%d %d\n", index, length) == 2) begin
+      lengths[index] = length;
+    end
+    $fclose(file);
+  end
+
+  // clocks
+  initial begin
+    clk = 1'b0;
+    forever #(PERIOD / 8) clk = !clk;
+  end
+
+  initial begin
+    aclk = 1'b0;
+    forever #(PERIOD / 4) aclk = !aclk;
+  end
+
+  // shift
+  // chains on p0 and p1 take and give their bits 5 ns after the scan clock's rising
+  // edge, those on p2 and p3 at the rising edge, as the tester does against each phase
+  initial begin
+    int longest;
+    int cycles;
+    int failed;
+    scan_clk = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    #(20 * PERIOD);
+    rst_n = 1'b1;
+    #(4 * PERIOD);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #(2 * PERIOD);
+
+    longest = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      phases[chain] = TOP && chain < 32 ? chain / 8 : 0;
+      errors[chain] = 0;
+      unknown[chain] = 0;
+      counts[chain] = 0;
+      if (lengths[chain] <= 0) begin
+        $display("FAIL chain %0d has no length", chain);
+        $finish;
+      end
+      longest = lengths[chain] > longest ? lengths[chain] : longest;
+    end
+    cycles = longest + EXTRA;
+    if (cycles > 1024) begin
+      $display("FAIL a chain of %0d flops is longer than the bench allows", longest);
+      $finish;
+    end
+
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      scan_clk = 1'b1;
+      step(2);
+      #(PERIOD / 2);
+      scan_clk = 1'b0;
+      step(0);
+      #(PERIOD / 2);
+    end
+
+    failed = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (errors[chain] != 0 || unknown[chain] != 0) begin
+        failed++;
+        $display("FAIL chain %0d length %0d phase %0d: %0d wrong and %0d unknown bits", chain,
+          lengths[chain], phases[chain], errors[chain], unknown[chain]);
+      end
+    end
+    if (failed == 0) begin
+      $display("PASS %0d chains, %0d bits each checked after their length", CHAINS, EXTRA);
+    end else begin
+      $display("FAIL scan shift");
+    end
+    $finish;
+  end
+
+  // the chains whose phase is first or last pair of the four sample and drive now
+  task automatic step(int first_phase);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (phases[chain] >= first_phase && phases[chain] < first_phase + 2) begin
+        int count;
+        count = counts[chain];
+        if (count >= lengths[chain]) begin
+          logic expected;
+          expected = pattern[chain][count - lengths[chain]];
+          if (scan_out[chain] === 1'bx || scan_out[chain] === 1'bz) begin
+            unknown[chain]++;
+          end else if (scan_out[chain] !== expected) begin
+            errors[chain]++;
+          end
+        end
+        pattern[chain][count] = $urandom_range(1);
+        scan_in[chain] = pattern[chain][count];
+        counts[chain] = count + 1;
+      end
+    end
+  endtask
+
+endmodule
