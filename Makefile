@@ -6,9 +6,10 @@ BUILD := build/$(LEVEL)
 HASHES := build/flow_hash
 
 .DELETE_ON_ERROR:
-.SECONDARY:
+.NOTINTERMEDIATE:
 .SECONDEXPANSION:
-.PHONY: synth floorplan pdn ir scan global_place place chains cts global_route route eco final gds views ci-flow check-floorplan check-constraints check-cases FORCE
+.PHONY: synth floorplan pdn ir scan global_place place chains cts global_route route eco final gds views ci-flow check-floorplan check-constraints check-cases FORCE \
+	ir-routed scan-shift flat-timing check-routed signoff signoff-pair signoff-top
 
 # content hashes
 # a stage depends on the hashes of its inputs. A hash file is rewritten only when the
@@ -64,7 +65,7 @@ build/%/synth.v: $(HASHES)/settings/dont_use.txt $(HASHES)/settings/rtl_%.txt \
 	cp build/$*/orfs/results/1_2_yosys.v $@
 
 # project stages
-openroad = LEVEL=$(LEVEL) openroad -threads $(THREADS) -no_init -no_splash -exit
+openroad = FQA_FLOW=1 LEVEL=$(LEVEL) openroad -threads $(THREADS) -no_init -no_splash -exit
 stage_inputs := flow/common.tcl flow/$(LEVEL)/settings.tcl \
 	$(if $(filter fqa_top,$(LEVEL)),$(addprefix build/fqa_lane_pair/views/fqa_lane_pair,.lef _slow.lib _typical.lib _fast.lib))
 
@@ -85,7 +86,7 @@ $(eval $(call stage,scan.odb,$(BUILD)/pdn.odb flow/scan.tcl,flow/scan.tcl))
 $(eval $(call stage,global_place.odb,$(BUILD)/scan.odb flow/global_place.tcl constraints/$(LEVEL)_func.sdc,flow/global_place.tcl))
 $(eval $(call stage,placed.odb,$(BUILD)/global_place.odb flow/detail_place.tcl constraints/$(LEVEL)_func.sdc,flow/detail_place.tcl))
 $(eval $(call stage,chains.odb,$(BUILD)/placed.odb flow/chains.tcl constraints/$(LEVEL)_func.sdc,flow/chains.tcl))
-$(eval $(call stage,cts_slow.odb,$(BUILD)/chains.odb flow/cts.tcl constraints/$(LEVEL)_func.sdc,flow/cts.tcl))
+$(eval $(call stage,cts_slow.odb,$(BUILD)/chains.odb flow/cts.tcl constraints/$(LEVEL)_func.sdc $(wildcard flow/$(LEVEL)/clock_branches.tcl),flow/cts.tcl))
 $(eval $(call stage,cts.odb,$(BUILD)/cts_slow.odb flow/hold.tcl constraints/$(LEVEL)_func.sdc,flow/hold.tcl))
 $(eval $(call stage,global_route_slow.odb,$(BUILD)/cts.odb flow/global_route.tcl constraints/$(LEVEL)_func.sdc,flow/global_route.tcl))
 $(eval $(call stage,global_route.odb,$(BUILD)/global_route_slow.odb flow/hold.tcl constraints/$(LEVEL)_func.sdc,flow/hold.tcl))
@@ -119,14 +120,15 @@ $(BUILD)/final.gds: $(call hashes,$(BUILD)/final.def)
 	echo "gds $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/runtime.txt
 	@grep -h "ERROR\|WARNING" $(BUILD)/logs/gds.log || true
 
-# partition views, one corner a session
-ifeq ($(LEVEL),fqa_lane_pair)
-build/fqa_lane_pair/views/fqa_lane_pair_%.lib: $(call hashes,build/fqa_lane_pair/final.odb flow/views.tcl constraints/fqa_lane_pair_func.sdc $(stage_inputs))
-	@mkdir -p build/fqa_lane_pair/views build/fqa_lane_pair/logs
-	VIEW_CORNER=$* $(openroad) flow/views.tcl > build/fqa_lane_pair/logs/views_$*.log 2>&1 || (tail -40 build/fqa_lane_pair/logs/views_$*.log; exit 1)
+# hand-off views, one corner a session
+$(BUILD)/views/$(LEVEL)_%.lib: $(call hashes,$(BUILD)/final.odb flow/views.tcl constraints/$(LEVEL)_func.sdc $(stage_inputs))
+	@mkdir -p $(BUILD)/views $(BUILD)/logs
+	VIEW_CORNER=$* $(openroad) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || (tail -40 $(BUILD)/logs/views_$*.log; exit 1)
+	@grep -h "^figure" $(BUILD)/logs/views_$*.log || true
 
-build/fqa_lane_pair/views/fqa_lane_pair.lef: build/fqa_lane_pair/views/fqa_lane_pair_typical.lib
-else
+$(BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL).spef: $(BUILD)/views/$(LEVEL)_typical.lib
+
+ifneq ($(LEVEL),fqa_lane_pair)
 build/fqa_lane_pair/views/%: FORCE
 	$(MAKE) --no-print-directory LEVEL=fqa_lane_pair $@
 
@@ -148,7 +150,7 @@ route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-views: $(addprefix build/fqa_lane_pair/views/fqa_lane_pair,.lef _slow.lib _typical.lib _fast.lib)
+views: $(addprefix $(BUILD)/views/$(LEVEL),.lef _slow.lib _typical.lib _fast.lib)
 
 # checks
 CHECK_DB ?= $(BUILD)/placed.odb
@@ -250,3 +252,66 @@ ir-routed:
 			> build/fqa_top/logs/ir_final_$$mode.log 2>&1 || { tail -20 build/fqa_top/logs/ir_final_$$mode.log; exit 1; }; \
 	done
 	python3 scripts/ir_combined.py build/fqa_lane_pair/reports build/fqa_top/reports
+
+# project checks of the routed levels, each with the bad input that must fail it
+scan-shift:
+	bash scripts/scan_shift.sh fqa_lane_pair build/scan_shift/fqa_lane_pair
+	bash scripts/scan_shift.sh fqa_top build/scan_shift/fqa_top
+	@if bash scripts/scan_shift.sh fqa_lane_pair build/scan_shift/broken broken > build/scan_shift/broken.log 2>&1; then \
+		echo "scan shift: passed a broken chain"; exit 1; \
+	fi
+	@echo "scan shift: fails as it must with one scan input tied low ($$(grep -h '^FAIL chain' build/scan_shift/broken.log | head -1))"
+
+flat-timing:
+	@mkdir -p build/flat_timing
+	@status=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			FLAT_MODE=$$mode FLAT_CORNER=$$corner openroad -threads $(THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl \
+				> build/flat_timing/$${mode}_$$corner.log 2>&1 || status=1; \
+			grep -h "^PASS\|^FAIL" build/flat_timing/$${mode}_$$corner.log || { echo "FAIL flat $$mode $$corner: no verdict"; status=1; }; \
+		done; \
+	done; \
+	if FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=tests/cases/flat_timing/setup_uncertainty.sdc openroad -threads $(THREADS) -no_init -no_splash -exit \
+			scripts/flat_timing.tcl > build/flat_timing/bad.log 2>&1; then \
+		echo "flat timing: passed tests/cases/flat_timing/setup_uncertainty.sdc"; status=1; \
+	else \
+		echo "flat timing: fails as it must on tests/cases/flat_timing/setup_uncertainty.sdc"; \
+	fi; \
+	exit $$status
+
+check-routed:
+	@status=0; \
+	for level in fqa_lane_pair fqa_top; do \
+		CHECK_DB=build/$$level/final.odb LEVEL=$$level openroad -no_init -no_splash -exit scripts/check_routed.tcl \
+			> build/$$level/logs/check_routed.log 2>&1 || status=1; \
+		grep -h "^PASS\|^FAIL" build/$$level/logs/check_routed.log | sed "s/^/$$level: /"; \
+	done; \
+	if CHECK_DB=build/fqa_lane_pair/final.odb CHECK_CASE=tests/cases/routed_slvt.tcl LEVEL=fqa_lane_pair openroad -no_init -no_splash -exit \
+			scripts/check_routed.tcl > build/fqa_lane_pair/logs/check_routed_bad.log 2>&1; then \
+		echo "check-routed: passed tests/cases/routed_slvt.tcl"; status=1; \
+	else \
+		echo "check-routed: fails as it must on tests/cases/routed_slvt.tcl ($$(grep -h '^FAIL slvt' build/fqa_lane_pair/logs/check_routed_bad.log))"; \
+	fi; \
+	exit $$status
+
+# the whole sign-off: both levels to GDS and views, the command on each, then the
+# project's own checks. Each step prints its verdict and the last line counts them.
+SIGNOFF_STEPS := signoff-pair signoff-top scan-shift flat-timing check-routed ir-routed
+
+signoff-pair:
+	$(MAKE) --no-print-directory LEVEL=fqa_lane_pair gds views
+	signoff run signoff/fqa_lane_pair.toml
+
+signoff-top:
+	$(MAKE) --no-print-directory LEVEL=fqa_top gds views
+	signoff run signoff/fqa_top.toml
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -15,6 +15,14 @@ set_clock_uncertainty -setup 55 -from [get_clocks aclk] -to [get_clocks clk]
 set_clock_uncertainty -hold 30 -from [get_clocks clk] -to [get_clocks aclk]
 set_clock_uncertainty -hold 30 -from [get_clocks aclk] -to [get_clocks clk]
 
+# flow stages
+# the flow's stages free test_mode, so that shift paths get their hold repair, and the
+# clock muxes then pass scan_clk to every register beside clk and aclk. The two never
+# meet in one mode, so in the stages, and only there, they are kept apart.
+if {[info exists ::env(FQA_FLOW)]} {
+  set_clock_groups -logically_exclusive -group [get_clocks {clk aclk}] -group [get_clocks scan_clk]
+}
+
 # mode
 # functional mode, with the clock muxes on clk and aclk
 set_case_analysis 0 [get_ports test_mode]

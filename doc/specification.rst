@@ -563,6 +563,26 @@ so they are open in shift. Each phase has its own clock tree, and the tree build
 must not balance the phases against one another. The SRAM clock pins are driven about
 60 ps ahead of the lane's registers (section Timing budgets).
 
+Clock trees
+-----------
+
+In each partition the tree builder clocks the registers from the clk pin, and the
+SRAMs hang on a branch of their own, a buffer beside each SRAM and one for each
+column, with delay buffers that set the SRAMs' lead on the registers' mean arrival.
+
+At the top the tree builder builds the trees behind the muxes of clk and aclk, with
+the eight counter SRAMs on a branch of their own as in the partitions. The four
+partition muxes are kept out of its reach, since it would otherwise delay them by the
+whole insertion delay of the top's tree. Each sits right below its partition's clk
+pin, so that the long wires carry clk and the phase to the mux, and the partition
+pin is driven by a buffer beside it. A partition's timing views count its own tree's
+latency into every arc, so its clk pin must lead the top's registers by that latency,
+the mean register arrival of its slow view. The clk registers, the aclk registers and
+the four partitions are then brought to the latest of them, within 5 ps at the slow
+corner, by delay buffers right behind their muxes, so the SRAMs' lead stays as set.
+The phases pass the same muxes and trees in shift, so no tree balances one phase
+against another.
+
 Reset
 =====
 
@@ -877,8 +897,11 @@ Die height
 
   H_die = H_p + H_south + m_north
 
-with the south channel H_south of about 10 um and a north margin m_north of about
-2 um for the desc pins, about 112 um at WAYS 4.
+with the south channel H_south of about 10 um and a north margin m_north of 5.4 um,
+115.56 um at WAYS 4. The north margin holds the buffers of the 520 descriptor inputs,
+since every port must have a buffer and the taps keep 2 um free around each
+partition, and 3.4 um of rows beyond that. A margin of 2.16 um, as first planned, left
+no row above the partitions, and those buffers could not be legalized.
 
 Partition width
 ---------------

@@ -122,8 +122,9 @@ proc net_source {net} {
 
 # delay ahead of a clock net's loads
 # buffers go between the net and all its loads while the measure, which the delay
-# raises, falls short of the target, first one, then as many as the gap takes at the
-# delay that the last ones gave, less one. The last buffer then takes the size of
+# raises, falls short of the target, first one, then as many as half the gap takes at
+# the delay that the last ones gave. The first buffer adds less than the rest, since it
+# takes the load off the net's driver. The last buffer then takes the size of
 # delay_buffers that comes closest. Returns the number of buffers.
 proc delay_loads {net prefix measure target} {
   global db clock_buffer delay_buffers
@@ -135,7 +136,7 @@ proc delay_loads {net prefix measure target} {
   while {$value < $target} {
     set batch 1
     if {$step > 0.0} {
-      set batch [expr {max(1, int(($target - $value) / $step) - 1)}]
+      set batch [expr {max(1, int(($target - $value) / $step / 2))}]
     }
     if {$count + $batch > 60} {
       error "$prefix: 60 delay buffers leave [format %.1f $value] against [format %.1f $target]"

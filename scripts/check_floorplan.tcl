@@ -164,17 +164,29 @@ item [expr {[llength $misplaced] == 0}] pin_sides \
   "[llength [$block getBTerms]] ports[expr {[llength $misplaced] ? ": [llength $misplaced] misplaced, [lrange $misplaced 0 2]" : ""}]"
 
 # scan flops
+# only the flops behind the level's unscanned clock gates may stay plain
 set plain 0
+set kept 0
 set scan 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match DFF* $master]} {
-    incr plain
+    set gate ""
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [[$iterm getInst] getName]
+      }
+    }
+    if {[lsearch -glob $unscanned_clock_gates $gate] >= 0} {
+      incr kept
+    } else {
+      incr plain
+    }
   } elseif {[string match SDF* $master]} {
     incr scan
   }
 }
-item [expr {$scan > 0 && $plain == 0}] scan_flops "$scan scan flops, $plain plain flops"
+item [expr {$scan > 0 && $plain == 0}] scan_flops "$scan scan flops, $plain plain flops, $kept kept out of the chains"
 
 # routing layers
 set layers_ok [expr {[$block getMinRoutingLayer] == $min_level && [$block getMaxRoutingLayer] == $max_level}]

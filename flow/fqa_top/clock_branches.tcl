@@ -85,24 +85,24 @@ proc register_arrival {clock} {
 
 set groups {}
 foreach {clock mux} $register_clock_muxes {
-  set root [[[$block findInst $mux] findITerm Y] getNet]
-  lappend groups [list $clock $root [list register_arrival $clock]]
+  set mux_net [[[$block findInst $mux] findITerm Y] getNet]
+  lappend groups [list $clock $mux_net [list register_arrival $clock]]
 }
-dict for {name root} $partition_roots {
-  lappend groups [list $name $root [list partition_arrival $name]]
+dict for {name mux_net} $partition_roots {
+  lappend groups [list $name $mux_net [list partition_arrival $name]]
 }
 
 set target 0.0
 foreach group $groups {
-  lassign $group name root measure
+  lassign $group name mux_net measure
   set arrival [{*}$measure]
   puts "figure clock_arrival_${name}_undelayed_ps [format %.1f $arrival]"
   set target [expr {max($target, $arrival)}]
 }
 foreach group $groups {
-  lassign $group name root measure
+  lassign $group name mux_net measure
   if {[{*}$measure] < $target - $clock_balance_tolerance} {
-    set count [delay_loads $root ${name}_clk_balance $measure $target]
+    set count [delay_loads $mux_net ${name}_clk_balance $measure $target]
     puts "figure ${name}_balance_buffers $count"
   }
   puts "figure clock_arrival_${name}_ps [format %.1f [{*}$measure]]"

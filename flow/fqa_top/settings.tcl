@@ -58,6 +58,9 @@ set shift_phase_roots {u_clock_control.u_clk_mux.u_cell u_clock_control.u_aclk_m
 set place_density 0.60
 set cell_padding 0
 set setup_margin 0
+# hold is repaired with room for what detailed routing takes, so that the post-route
+# stage finds nothing to repair
+set hold_margin 18
 
 # clock tree
 # the counter SRAMs lead the top's registers as in the partitions. Partition clock pins are
@@ -80,6 +83,9 @@ set min_clock_layer M4
 set min_routing_layer M2
 set max_routing_layer M7
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# fill
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 
 # floorplan IR estimate
 # each partition counts its own floorplan run's power (cells and SRAMs)
