@@ -155,9 +155,11 @@ module fqa_tb;
   int          scrub_drops[LANES];
   int          scrub_drops_epoch[LANES];
   int          epochs_seen;
-  int          set_accesses[LANES][SETS];
-  int          recent_sets[LANES][4];
+  bit          set_marked[LANES][SETS];
   int          scrub_allowance[LANES];
+  int          scrub_free[LANES];
+  int          scrub_idle[LANES];
+  int          scrub_saturated[LANES];
   int          scan_watch;
   int          scan_cycles;
   int          scan_ready_rise;
@@ -948,8 +950,29 @@ module fqa_tb;
                                    && model.now <= model.epoch_ends[$] + SCRUB_WINDOW + 8)
           else fail($sformatf("lane %0d: desc_ready low after the sweep outside the cycles after a scrub epoch", lane));
         scrub_owed: assert (scrub_drops_epoch[lane] <= scrub_allowance[lane])
-          else fail($sformatf("lane %0d: forced scrub cycle %0d after epoch %0d, which left only %0d sets unaccessed",
+          else fail($sformatf("lane %0d: forced scrub cycle %0d after epoch %0d, which left only %0d sets unmarked",
                               lane, scrub_drops_epoch[lane], model.epoch_ends.size(), scrub_allowance[lane]));
+      end
+    end
+
+    // every scrub operation owed takes a cycle without a descriptor within the window
+    if (model.epoch_ends.size() > 0 && model.now > model.epoch_ends[$]
+        && model.now <= model.epoch_ends[$] + SCRUB_WINDOW) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!desc_valid[lane] || !desc_ready[lane]) begin
+          scrub_free[lane]++;
+        end
+        if (!desc_valid[lane]) begin
+          scrub_idle[lane]++;
+        end
+        if (model.now == model.epoch_ends[$] + SCRUB_WINDOW) begin
+          scrub_within_window: assert (scrub_free[lane] >= scrub_allowance[lane])
+            else fail($sformatf("lane %0d: %0d sets owed a scrub after epoch %0d, but only %0d cycles without a descriptor",
+                                lane, scrub_allowance[lane], model.epoch_ends.size(), scrub_free[lane]));
+          if (scrub_idle[lane] == 0 && scrub_allowance[lane] > 0) begin
+            scrub_saturated[lane]++;
+          end
+        end
       end
     end
   endfunction
@@ -997,8 +1020,8 @@ module fqa_tb;
     end
   endfunction
 
-  // a forced scrub is owed only for a set that the epoch left unaccessed
-  // the last four descriptors straddle the epoch end, so they count for neither side
+  // a scrub is owed for every set that the epoch left unmarked, and those scrubs mark their sets in the next epoch
+  // the descriptor accepted at the edge of the last advance is marked in the next epoch
   function automatic void epoch_step();
     if (model.epoch_ends.size() > epochs_seen) begin
       epochs_seen = model.epoch_ends.size();
@@ -1007,24 +1030,16 @@ module fqa_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         scrub_drops_epoch[lane] = 0;
         scrub_allowance[lane] = 0;
-        for (int n = 0; n < 4; n++) begin
-          if (recent_sets[lane][n] >= 0) begin
-            set_accesses[lane][recent_sets[lane][n]]--;
-          end
-        end
+        scrub_free[lane] = 0;
+        scrub_idle[lane] = 0;
         for (int set_index = 0; set_index < SETS; set_index++) begin
-          if (set_accesses[lane][set_index] <= 0) begin
+          if (!set_marked[lane][set_index]) begin
             scrub_allowance[lane]++;
           end
-          set_accesses[lane][set_index] = 0;
-        end
-        for (int n = 0; n < 4; n++) begin
-          if (recent_sets[lane][n] >= 0) begin
-            set_accesses[lane][recent_sets[lane][n]] = 1;
-          end
+          set_marked[lane][set_index] = !set_marked[lane][set_index];
         end
       end
-      $display("NOTE edge %0d: scrub epoch %0d ended, sets left unaccessed per lane %p", edge_count, epochs_seen,
+      $display("NOTE edge %0d: scrub epoch %0d ended, sets owed a scrub per lane %p", edge_count, epochs_seen,
                scrub_allowance);
     end
   endfunction
@@ -1033,21 +1048,16 @@ module fqa_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       scrub_drops_epoch[lane] = 0;
       scrub_allowance[lane] = 0;
-      for (int n = 0; n < 4; n++) begin
-        recent_sets[lane][n] = -1;
-      end
+      scrub_free[lane] = 0;
+      scrub_idle[lane] = 0;
       for (int set_index = 0; set_index < SETS; set_index++) begin
-        set_accesses[lane][set_index] = 0;
+        set_marked[lane][set_index] = 1'b0;
       end
     end
   endfunction
 
   function automatic void note_access(int lane, int set_index);
-    set_accesses[lane][set_index]++;
-    for (int n = 3; n > 0; n--) begin
-      recent_sets[lane][n] = recent_sets[lane][n - 1];
-    end
-    recent_sets[lane][0] = set_index;
+    set_marked[lane][set_index] = 1'b1;
   endfunction
 
   // traffic generators
@@ -1405,6 +1415,7 @@ module fqa_tb;
       handle_next[lane] = (lane * 4096) ^ ((((lane >> 1) ^ lane) & 1) != 0 ? 'hff000 : 0);
       measure_decisions[lane] = 0;
       scrub_drops[lane] = 0;
+      scrub_saturated[lane] = 0;
       for (int n = 0; n < 8; n++) begin
         accepted_ring[lane][n] = 1'b0;
       end
@@ -1434,7 +1445,8 @@ module fqa_tb;
     $display("NOTE cases: ahead of horizon %0d wrapped defers %0d round broadcasts %0d quantum broadcasts %0d collisions %0d",
              model.stats.ahead_of_horizon, model.stats.wrapped_defers, model.stats.round_broadcasts,
              model.stats.quantum_broadcasts, drain_collisions);
-    $display("NOTE cases: scrub cycles per lane %p", scrub_drops);
+    $display("NOTE cases: scrub cycles per lane %p, windows with a descriptor offered in every cycle %p", scrub_drops,
+             scrub_saturated);
   endfunction
 
   // tests
@@ -1927,10 +1939,41 @@ module fqa_tb;
     final_sample = -1;
   endtask
 
+  // four sets, each with one flow of queue 0 and live flows of queue 1, which never advances in this run
+  // a new flow of queue 1 finds the set full at the current round of queue 0 and takes the way of queue 0 one round later
+  task automatic round_bit_case(int first_set);
+    int round;
+    round = int'(model.pending_round(0));
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        for (int n = 0; n < WAYS; n++) begin
+          if (n == way) begin
+            send_expect(lane, 0, make_hash(first_set + way, 20), 100, KIND_ADMIT, round % 16);
+          end else begin
+            send_expect(lane, 1, make_hash(first_set + way, 21 + n), 100, KIND_ADMIT, 0);
+          end
+        end
+        send_expect(lane, 1, make_hash(first_set + way, 30), 100, KIND_DROP, 0);
+      end
+    end
+    run_until_idle();
+    drain(0, 1);
+    run_until_idle();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        send_expect(lane, 1, make_hash(first_set + way, 31), 100, KIND_ADMIT, 0);
+      end
+    end
+    run_until_idle();
+  endtask
+
   task automatic test_wrap();
     longint target;
     int block;
-    int stale_sets[9] = '{0, 1, 2, 4, 8, 16, 32, 64, SETS - 1};
+    int stale_sets[10] = '{0, 1, 2, 3, 4, 8, 16, 32, 64, SETS - 1};
+    // with the case at round 50, the rounds of the cases have each bit set once and clear once
+    int case_rounds[3] = '{2048, 6000, 65000};
+    int case_next;
     model.clear_stats();
 
     // flows of queue 0 charged near a full quantum, in lane 2 at round 50 and in lane 1 at round 100
@@ -1939,14 +1982,15 @@ module fqa_tb;
     send_expect(2, 0, make_hash(40, 3), 16300, KIND_ADMIT, 50 % 16);
     send_expect(2, 0, make_hash(41, 3), 16300, KIND_ADMIT, 50 % 16);
     // every lane leaves more in sets that only the scrub epoch reaches: the lowest set with each index bit,
-    // set 0 and set 127
+    // set 0, set 3 and set 127
     for (int lane = 0; lane < LANES; lane++) begin
       foreach (stale_sets[i]) begin
         send_expect(lane, 0, make_hash(stale_sets[i], 3), 16300, KIND_ADMIT, 50 % 16);
       end
     end
     run_until_idle();
-    drain(0, 50);
+    round_bit_case(96);
+    drain(0, 49);
     run_until_idle();
     send_expect(1, 0, make_hash(60, 9), 16000, KIND_ADMIT, 100 % 16);
     run_until_idle();
@@ -1954,12 +1998,18 @@ module fqa_tb;
     // 65,536 advances of queue 0 bring it back to round 50 modulo 2^16
     // lane 3 keeps a descriptor on offer on four sets, so scrubs are forced
     // lane 2 touches set 41 every other cycle, so its idle flow there goes by the access scrub
-    // the other lanes idle through most of an epoch, then keep a descriptor on offer across the end of epochs 2 and 3
+    // the other lanes idle through most of an epoch, then keep a descriptor on offer across the end of epochs 2 to 4,
+    // with the queue and tag of the stale flows, so that their forced scrubs carry that tag
     target = 65536 + 50;
     block = 0;
+    case_next = 0;
     while (model.pending_round(0) < target) begin
       int reports;
       bit near_wrap;
+      if (case_next < 3 && model.pending_round(0) >= case_rounds[case_next]) begin
+        round_bit_case(100 + 4 * case_next);
+        case_next++;
+      end
       reports = int'(target - model.pending_round(0));
       if (reports > 1000) begin
         reports = 1000;
@@ -1969,11 +2019,11 @@ module fqa_tb;
         longint epoch_edge;
         epoch_edge = (model.pending_round(0) + reports) / EPOCH_ADVANCES * EPOCH_ADVANCES;
         if (epoch_edge > model.pending_round(0)
-            && (epoch_edge == 2 * EPOCH_ADVANCES || epoch_edge == 3 * EPOCH_ADVANCES)) begin
+            && epoch_edge >= 2 * EPOCH_ADVANCES && epoch_edge <= 4 * EPOCH_ADVANCES) begin
           for (int lane = 0; lane < LANES; lane++) begin
             if (lane != 2 && lane != 3) begin
               for (int n = 0; n < int'(epoch_edge - model.pending_round(0)) + 450; n++) begin
-                void'(send(lane, 1, make_hash(9 + n % 4, 5), 0));
+                void'(send(lane, 0, make_hash(9 + n % 4, 3), 0));
               end
             end
           end
@@ -2030,6 +2080,8 @@ module fqa_tb;
     require(model.epoch_ends.size() >= 2, "two scrub epochs");
     require(scrub_drops[3] > 0, "a forced scrub that drops desc_ready");
     require(model.stats.defers > 100 && model.stats.wrapped_defers > 0, "defers of queue 0 across the wrap");
+    require(case_next == 3, "full sets at rounds with every bit set and every bit clear");
+    require(scrub_saturated[0] >= 3 && scrub_saturated[1] >= 3, "every scrub forced after three epoch ends in lanes 0 and 1");
     final_sample = -1;
   endtask
 
