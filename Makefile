@@ -13,16 +13,18 @@ HASHES := build/flow_hash
 
 # content hashes
 # a stage depends on the hashes of its inputs. A hash file is rewritten only when the
-# content changes, so a file that is touched but not changed redoes nothing.
+# content changes, so a file that is touched but not changed redoes nothing. The
+# temporary file carries the shell's process number, since two levels may be built at
+# once.
 $(HASHES)/%.md5: % FORCE
 	@mkdir -p $(dir $@)
-	@md5sum $< | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $< | cut -d' ' -f1 > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(HASHES)/settings/%.txt: FORCE
 	@mkdir -p $(dir $@)
-	@echo '$(SETTING_$*)' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo '$(SETTING_$*)' > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 hashes = $(addprefix $(HASHES)/,$(addsuffix .md5,$(1)))
 

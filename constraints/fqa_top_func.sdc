@@ -16,11 +16,16 @@ set_clock_uncertainty -hold 30 -from [get_clocks clk] -to [get_clocks aclk]
 set_clock_uncertainty -hold 30 -from [get_clocks aclk] -to [get_clocks clk]
 
 # flow stages
-# the flow's stages free test_mode, so that shift paths get their hold repair, and the
-# clock muxes then pass scan_clk to every register beside clk and aclk. The two never
-# meet in one mode, so in the stages, and only there, they are kept apart.
+# the flow's stages free test_mode and scan_en, so that shift paths get their hold
+# repair, and the clock muxes then pass scan_clk to every register beside clk and aclk.
+# The two never meet in one mode, so in the stages, and only there, they are kept
+# apart. There too scan_clk reaches the partitions on other phases than the top's
+# registers, over functional paths that shift, with scan_en at 1, never uses.
 if {[info exists ::env(FQA_FLOW)]} {
   set_clock_groups -logically_exclusive -group [get_clocks {clk aclk}] -group [get_clocks scan_clk]
+  set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == fqa_lane_pair" *]]
+  set_false_path -from [get_clocks scan_clk] -through [get_pins $partition_pins -filter "direction == output"]
+  set_false_path -through [get_pins $partition_pins -filter "direction == input"] -to [get_clocks scan_clk]
 }
 
 # mode

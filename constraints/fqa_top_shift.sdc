@@ -54,14 +54,35 @@ foreach phase {0 1 2 3} {
 }
 
 # functional ports
-# they only toggle as a side effect of shifting, and get the scan budget against phase 0
+# they only toggle as a side effect of shifting, and get the scan budget against the
+# phase of the registers behind them: a lane's descriptor and decision ports against its
+# partition's phase, the rest against phase 0
 set p0_outside [at_mean_arrival scan_clk_p0]
-set functional_inputs [get_ports -filter "direction == input" {desc_valid* desc_data* drain_valid drain_queue* s_axi_*}]
-set functional_outputs [get_ports -filter "direction == output" {desc_ready* dec_valid* dec_data* drain_ready s_axi_*}]
-set_input_delay {*}$p0_outside -max 4000 $functional_inputs
-set_input_delay {*}$p0_outside -min 0 $functional_inputs
-set_output_delay {*}$p0_outside -max 4000 $functional_outputs
-set_output_delay {*}$p0_outside -min 0 $functional_outputs
+foreach phase {0 1 2 3} {
+  set lane_inputs {}
+  set lane_outputs {}
+  foreach lane [list [expr {2 * $phase}] [expr {2 * $phase + 1}]] {
+    lappend lane_inputs {*}[get_ports "desc_valid\[$lane\]"]
+    lappend lane_outputs {*}[get_ports "desc_ready\[$lane\]"] {*}[get_ports "dec_valid\[$lane\]"]
+    for {set bit [expr {64 * $lane}]} {$bit < 64 * ($lane + 1)} {incr bit} {
+      lappend lane_inputs {*}[get_ports "desc_data\[$bit\]"]
+    }
+    for {set bit [expr {46 * $lane}]} {$bit < 46 * ($lane + 1)} {incr bit} {
+      lappend lane_outputs {*}[get_ports "dec_data\[$bit\]"]
+    }
+  }
+  set outside [at_mean_arrival scan_clk_p$phase]
+  set_input_delay {*}$outside -max 4000 $lane_inputs
+  set_input_delay {*}$outside -min 0 $lane_inputs
+  set_output_delay {*}$outside -max 4000 $lane_outputs
+  set_output_delay {*}$outside -min 0 $lane_outputs
+}
+set top_inputs [get_ports -filter "direction == input" {drain_valid drain_queue* s_axi_*}]
+set top_outputs [get_ports -filter "direction == output" {drain_ready s_axi_*}]
+set_input_delay {*}$p0_outside -max 4000 $top_inputs
+set_input_delay {*}$p0_outside -min 0 $top_inputs
+set_output_delay {*}$p0_outside -max 4000 $top_outputs
+set_output_delay {*}$p0_outside -min 0 $top_outputs
 
 # asynchronous resets, west
 # each reset enters a two-flop synchronizer on phase 0. The bound keeps the wire to the

@@ -19,12 +19,13 @@ file delete $build/reports/eco_before.spef
 puts "figure eco_setup_before_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts "figure eco_hold_before_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 
-# hold repair
-# hold is repaired on extracted wires with a margin for the few picoseconds that the
-# partition loses in flat timing, and setup at the slow corner is kept. Only a database
-# with hold below that margin is changed.
+# repair
+# setup is repaired on extracted wires, then hold with a margin for the few picoseconds
+# that the partition loses in flat timing, keeping setup. Only a database with negative
+# setup or hold below that margin is changed.
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$hold_before < $eco_hold_margin} {
+if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -33,6 +34,11 @@ if {$hold_before < $eco_hold_margin} {
     if {[$net getNonDefaultRule] ne "NULL"} {
       $net setNonDefaultRule NULL
     }
+  }
+  # the resizer's edits report to the global router, which must hold routes by then
+  global_route
+  if {$setup_before < 0} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   }
   repair_timing -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin
   detailed_placement

@@ -78,14 +78,24 @@ proc partition_arrival {name} {
   return [expr {[clock_arrival $name/clk slow] + $partition_latency}]
 }
 
+# a register group's mean arrival is measured once, as an offset on the arrival at one
+# of its root's loads, since delay ahead of the root moves every register alike and the
+# mean over thousands of registers is slow to take
 proc register_arrival {clock} {
+  global register_offsets
+  lassign [dict get $register_offsets $clock] pin offset
   estimate_parasitics -placement
-  return [mean_clock_arrival $clock slow]
+  return [expr {[clock_arrival $pin slow $clock] + $offset}]
 }
 
 set groups {}
+set register_offsets {}
 foreach {clock mux} $register_clock_muxes {
   set mux_net [[[$block findInst $mux] findITerm Y] getNet]
+  set load [lindex [net_loads $mux_net] 0]
+  set pin [[$load getInst] getName]/[[$load getMTerm] getName]
+  estimate_parasitics -placement
+  dict set register_offsets $clock [list $pin [expr {[mean_clock_arrival $clock slow] - [clock_arrival $pin slow $clock]}]]
   lappend groups [list $clock $mux_net [list register_arrival $clock]]
 }
 dict for {name mux_net} $partition_roots {

@@ -75,8 +75,12 @@ set clock_repeater_distance 80.0
 set clock_balance_tolerance 5.0
 set register_clock_muxes {clk u_clock_control.u_clk_mux.u_cell aclk u_clock_control.u_aclk_mux.u_cell}
 # the partitions' clock muxes stay out of the tree builder's reach, which would otherwise
-# delay them by the top's whole insertion delay
-set held_clock_pins {{^u_clock_control\.g_pair\W+\d\W+\.u_pair_mux\.u_cell$} {A1 B1}}
+# delay them by the top's whole insertion delay, and so do the phases at every mux,
+# which it would otherwise balance against one another through the delay line
+set held_clock_pins {
+  {^u_clock_control\.g_pair\W+\d\W+\.u_pair_mux\.u_cell$} {A1 B1}
+  {^u_clock_control\.u_a?clk_mux\.u_cell$} {B1}
+}
 set min_clock_layer M4
 
 # routing
