@@ -67,8 +67,13 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
     close $report
   }
   puts "figure eco_drc_violations $violations"
+
+  # the database is written ahead of extraction, which drops the router's patches
+  write_db $build/eco.odb
 } else {
+  # the routed database stands, copied since this session's extraction dropped its patches
   puts "figure eco_nets_rerouted 0"
+  file copy -force $build/routed.odb $build/eco.odb
 }
 
 # timing after the repair
@@ -82,4 +87,3 @@ report_design_area
 puts "figure eco_setup_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts "figure eco_hold_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 
-write_db $build/eco.odb

@@ -109,11 +109,14 @@ foreach group $groups {
   puts "figure clock_arrival_${name}_undelayed_ps [format %.1f $arrival]"
   set target [expr {max($target, $arrival)}]
 }
+# a group that comes out above the target raises it for the groups after it
 foreach group $groups {
   lassign $group name mux_net measure
   if {[{*}$measure] < $target - $clock_balance_tolerance} {
     set count [delay_loads $mux_net ${name}_clk_balance $measure $target]
     puts "figure ${name}_balance_buffers $count"
   }
-  puts "figure clock_arrival_${name}_ps [format %.1f [{*}$measure]]"
+  set arrival [{*}$measure]
+  set target [expr {max($target, $arrival)}]
+  puts "figure clock_arrival_${name}_ps [format %.1f $arrival]"
 }
