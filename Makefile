@@ -289,11 +289,11 @@ check-routed:
 			> build/$$level/logs/check_routed.log 2>&1 || status=1; \
 		grep -h "^PASS\|^FAIL" build/$$level/logs/check_routed.log | sed "s/^/$$level: /"; \
 	done; \
-	if CHECK_DB=build/fqa_lane_pair/final.odb CHECK_CASE=tests/cases/routed_slvt.tcl LEVEL=fqa_lane_pair openroad -no_init -no_splash -exit \
+	if CHECK_DB=build/fqa_lane_pair/final.odb CHECK_CASE=tests/cases/routed/slvt.tcl LEVEL=fqa_lane_pair openroad -no_init -no_splash -exit \
 			scripts/check_routed.tcl > build/fqa_lane_pair/logs/check_routed_bad.log 2>&1; then \
-		echo "check-routed: passed tests/cases/routed_slvt.tcl"; status=1; \
+		echo "check-routed: passed tests/cases/routed/slvt.tcl"; status=1; \
 	else \
-		echo "check-routed: fails as it must on tests/cases/routed_slvt.tcl ($$(grep -h '^FAIL slvt' build/fqa_lane_pair/logs/check_routed_bad.log))"; \
+		echo "check-routed: fails as it must on tests/cases/routed/slvt.tcl ($$(grep -h '^FAIL slvt' build/fqa_lane_pair/logs/check_routed_bad.log))"; \
 	fi; \
 	exit $$status
 
