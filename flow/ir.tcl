@@ -97,14 +97,46 @@ proc write_bump_sources {net} {
   return $file
 }
 
+# supply pins
+# a partition is fed along the whole length of each of its supply pin shapes, as the
+# top's grid meets them, with a source every 2 um
+proc write_pin_sources {net} {
+  global block supply build tag
+  set dbu [$block getDbUnitsPerMicron]
+  set file $build/reports/pins_$net$tag.loc
+  set out [open $file w]
+  set voltage [expr {$net eq "VDD" ? $supply : 0.0}]
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x0 [expr {[$box xMin] / double($dbu)}]
+        set y0 [expr {[$box yMin] / double($dbu)}]
+        set dx [expr {[$box getDX] / double($dbu)}]
+        set dy [expr {[$box getDY] / double($dbu)}]
+        set size [expr {min($dx, $dy)}]
+        set steps [expr {max(1, int(max($dx, $dy) / 2.0))}]
+        for {set step 0} {$step < $steps} {incr step} {
+          set share [expr {($step + 0.5) / $steps}]
+          set x [expr {$dx > $dy ? $x0 + $share * $dx : $x0 + $dx / 2.0}]
+          set y [expr {$dx > $dy ? $y0 + $dy / 2.0 : $y0 + $share * $dy}]
+          puts $out "[format %.3f $x], [format %.3f $y], $size, $voltage"
+        }
+      }
+    }
+  }
+  close $out
+  return $file
+}
+
 # drop
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 set results {}
 foreach net {VDD VSS} {
-  set options {}
   if {[info exists bump_pitch]} {
     set options [list -vsrc [write_bump_sources $net]]
+  } else {
+    set options [list -vsrc [write_pin_sources $net]]
   }
   tee -variable ir_report [list analyze_power_grid -net $net -corner typical -voltage_file $build/reports/ir_$net$tag.csv {*}$options]
   regexp -line {Worstcase IR drop:\s+(\S+)\s+V} $ir_report -> drop
