@@ -107,11 +107,14 @@ $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
 # GDS
 # the technology file names its LEFs relative to the DEF's folder, or the vias are lost
+# at the top the partition's own GDS and abstract join the cells'
 gds_lefs = $(kit_lef)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(kit_lef)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(kit_lef)/fakeregfile_128x64.lef $(kit_lef)/fakeregfile_64x64.lef
-gds_cells = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+	$(kit_lef)/fakeregfile_128x64.lef $(kit_lef)/fakeregfile_64x64.lef \
+	$(if $(filter fqa_top,$(LEVEL)),$(ROOT)/build/fqa_lane_pair/views/fqa_lane_pair.lef)
+gds_cells = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	$(if $(filter fqa_top,$(LEVEL)),$(ROOT)/build/fqa_lane_pair/final.gds)
 
-$(BUILD)/final.gds: $(call hashes,$(BUILD)/final.def)
+$(BUILD)/final.gds: $(call hashes,$(BUILD)/final.def $(if $(filter fqa_top,$(LEVEL)),build/fqa_lane_pair/final.gds))
 	@mkdir -p $(BUILD)/logs
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		--output $(BUILD)/klayout.lyt --lef-files $(gds_lefs) --reference-dir $(BUILD)
@@ -234,6 +237,12 @@ kit_lef := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS := $(kit_lef)/asap7_tech_1x_201209.lef,$(kit_lef)/asap7sc7p5t_28_R_1x_220121a.lef,$(kit_lef)/asap7sc7p5t_28_L_1x_220121a.lef,$(kit_lef)/asap7sc7p5t_28_SL_1x_220121a.lef,$(kit_lef)/fakeregfile_128x64.lef,$(kit_lef)/fakeregfile_64x64.lef
 PICTURE_LEFS_fqa_lane_pair := $(PICTURE_LEFS)
 PICTURE_LEFS_fqa_top := $(PICTURE_LEFS),$(ROOT)/build/fqa_lane_pair/views/fqa_lane_pair.lef
+
+# the routed picture is drawn from the GDS, cells and partitions included
+picture-routed-%: build/%/final.gds
+	@mkdir -p build/$*/pictures
+	klayout -zz -rd layout=build/$*/final.gds -rd levels=3 \
+		-rd png=build/$*/pictures/routed.png -r scripts/layout_picture.py
 
 picture-%: build/%/placed.odb
 	@mkdir -p build/$*/pictures
