@@ -63,3 +63,56 @@ After the bench's handles were spread over every bit, the partition's mutant che
 alone (``--only mutants``) catches 24 of 30 over all modules, still under the bar of
 26; the handle bit is caught, and the survivors that remain are listed in
 signoff/pending.
+
+Second whole sign-off
+=====================
+
+``signoff run signoff/fqa_lane_pair.toml --record`` on the rebuilt partition (see the
+record of the post-route ECO), with the bench that catches 28 of 30 mutants. Verdict:
+SIGNOFF OPEN, every check passes but ir, which stays pending as the same fault of the
+command (0.70% on VDD and 0.77% on VSS against 0.6%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - second run
+   * - setup slack, SS (func and shift)
+     - +15.6 ps
+     - +7.7 ps
+   * - hold slack, FF (func and shift)
+     - +3.2 ps
+     - +8.7 ps
+   * - cell area
+     - 3,301.9 um2
+     - 3,363.5 um2
+   * - utilization
+     - 50.5%
+     - 51.0%
+   * - power at the workload
+     - 76.4 mW
+     - 76.5 mW
+   * - clock latency and skew, SS
+     - 258.5 ps, 26 ps
+     - 258.0 ps, 24.8 ps
+   * - mutants, all and control
+     - 23 of 30, 18 of 20
+     - 28 of 30, 20 of 20
+
+The run before it, on a database whose ECO had been written after extraction, failed
+routing, drc and lvs. The tool's lines named the cause::
+
+    FAIL  routing      5 of 19 items passed
+            fail rules/Min_Area/M2: 6841 in .../routing/violations.txt
+            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+    FAIL  lvs          6 of 7 items passed
+            fail gds/wires: 4 wires, vias or pins of the database are missing from the GDS
+
+The ECO stage now writes its database before it extracts, and the next run passed all
+three.
+
+The project's routed checks on the same database (``make check-routed``, partition
+part): SLVT 10.6% of 22,242 cells, hold buffers 4.7% of cell area, utilization 0.510,
+8 chains of 454 to 455 flops. The scan shift simulation of the routed netlist passes
+on all 8 chains.
