@@ -226,10 +226,14 @@ foreach names $chain_flops {
 puts "figure chain_flop_to_flop_um [format %.0f $chain_wire]"
 
 # port buffers
-# sign-off wants a buffer between every switching port and the logic. The outputs end
-# in inverters or buffers already, and the clock gets its tree.
+# sign-off wants a buffer between every switching port and the logic. A partition's
+# outputs end in inverters or buffers already, the top's partly in partition pins, and
+# the clock gets its tree.
 unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports -inputs
+if {[info exists buffered_outputs] && $buffered_outputs} {
+  buffer_ports -outputs
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -109,14 +109,13 @@ foreach group $groups {
   puts "figure clock_arrival_${name}_undelayed_ps [format %.1f $arrival]"
   set target [expr {max($target, $arrival)}]
 }
-# a group that comes out above the target raises it for the groups after it
+# buffers come in steps of about 20 ps, so each group aims half a step short of the
+# latest and lands within a step around it
 foreach group $groups {
   lassign $group name mux_net measure
   if {[{*}$measure] < $target - $clock_balance_tolerance} {
-    set count [delay_loads $mux_net ${name}_clk_balance $measure $target]
+    set count [delay_loads $mux_net ${name}_clk_balance $measure [expr {$target - $clock_balance_step / 2.0}]]
     puts "figure ${name}_balance_buffers $count"
   }
-  set arrival [{*}$measure]
-  set target [expr {max($target, $arrival)}]
-  puts "figure clock_arrival_${name}_ps [format %.1f $arrival]"
+  puts "figure clock_arrival_${name}_ps [format %.1f [{*}$measure]]"
 }

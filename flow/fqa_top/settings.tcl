@@ -53,6 +53,8 @@ set scan_port_offset 32
 set chain_columns 4
 set scan_out_inverter INVx2_ASAP7_75t_L
 set shift_phase_roots {u_clock_control.u_clk_mux.u_cell u_clock_control.u_aclk_mux.u_cell}
+# the decision and ready outputs come straight from partition pins and need a buffer
+set buffered_outputs 1
 
 # placement
 set place_density 0.60
@@ -73,6 +75,7 @@ set sram_clock_lead 60
 set delay_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set clock_repeater_distance 80.0
 set clock_balance_tolerance 5.0
+set clock_balance_step 20.0
 set register_clock_muxes {clk u_clock_control.u_clk_mux.u_cell aclk u_clock_control.u_aclk_mux.u_cell}
 # the partitions' clock muxes stay out of the tree builder's reach, which would otherwise
 # delay them by the top's whole insertion delay, and so do the phases at every mux,
