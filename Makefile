@@ -278,12 +278,12 @@ flat-timing:
 	@status=0; \
 	for mode in func shift; do \
 		for corner in slow fast; do \
-			FLAT_MODE=$$mode FLAT_CORNER=$$corner openroad -threads $(THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl \
+			FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -threads $(THREADS) -no_init -exit scripts/flat_timing.tcl \
 				> build/flat_timing/$${mode}_$$corner.log 2>&1 || status=1; \
 			grep -h "^PASS\|^FAIL" build/flat_timing/$${mode}_$$corner.log || { echo "FAIL flat $$mode $$corner: no verdict"; status=1; }; \
 		done; \
 	done; \
-	if FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=tests/cases/flat_timing/setup_uncertainty.sdc openroad -threads $(THREADS) -no_init -no_splash -exit \
+	if FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=tests/cases/flat_timing/setup_uncertainty.sdc sta -threads $(THREADS) -no_init -exit \
 			scripts/flat_timing.tcl > build/flat_timing/bad.log 2>&1; then \
 		echo "flat timing: passed tests/cases/flat_timing/setup_uncertainty.sdc"; status=1; \
 	else \

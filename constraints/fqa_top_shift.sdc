@@ -16,6 +16,17 @@ create_generated_clock -name scan_clk_p3 -source [get_ports scan_clk] -divide_by
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# phases
+# no chain passes from one phase to another, so a path between two phases is a
+# functional path, which shift never captures with scan_en at 1
+foreach launch {0 1 2 3} {
+  foreach capture {0 1 2 3} {
+    if {$launch != $capture} {
+      set_false_path -from [get_clocks scan_clk_p$launch] -to [get_clocks scan_clk_p$capture]
+    }
+  }
+}
+
 # mode
 # test mode, with the clock muxes on the scan phases
 set_case_analysis 1 [get_ports test_mode]

@@ -77,7 +77,7 @@ does not exist yet.
      - high
      - Each of the top's clocks, aclk included, has a test mux that selects p0 in
        shift.
-     - scan shift simulation (open)
+     - scan shift simulation of both levels' routed netlists (make scan-shift)
    * - R8
      - A clk-domain reset alone writes every quantum to zero through the sweep, so
        new flows step rounds at once, and the AXI slave accepts writes during the
@@ -95,8 +95,8 @@ does not exist yet.
        bump is fed over its pad's footprint. An IR run on the floorplan with the
        macros' power confirms the split before placement, and a wrong split is
        revised with the sum kept at 2.4%.
-     - floorplan IR run, signoff IR at both levels, shift and 1.25x IR script
-       (open)
+     - floorplan IR run, signoff IR at both levels, IR of the routed levels in
+       both modes and the combined 1.25x figure (make ir-routed)
    * - R10
      - Sizing the core from the trial netlist at 53% ignores the 11 to 13% that
        scan adds and the 8 to 24% that repair and the clock tree add, so the routed
@@ -105,7 +105,7 @@ does not exist yet.
      - The partition is sized for 1.3 times the trial netlist's cell area and is
        resized once from the first routed run.
      - flow floorplan check on the placed partition, utilization of the routed
-       partition (open)
+       partition (make check-routed)
    * - R11
      - A fixed delay line of 2.5 ns at TT gives about 3.6 ns at SS and 1.9 ns at FF,
        so the stagger is a quarter period at one corner only.
@@ -113,8 +113,7 @@ does not exist yet.
      - A tapped line with its tap in a register kept out of the chains, reset to the
        tap nearest 2.5 ns at TT. Shift timing is signed with the tap select free.
      - signoff timing in shift mode at SS and FF. Tap table in the specification,
-       from a scratch timing run without wires (open until the placed line is
-       timed)
+       from the routed line (scripts/tap_delays.tcl)
    * - R12
      - Holding a lane for each counter read, software that polls one lane's
        counters every four cycles takes one descriptor in four from that lane,

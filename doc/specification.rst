@@ -650,10 +650,10 @@ turn, and both edges of p1 get nearly the same delay.
 
 The 3-bit STAGGER_TAP field of TEST_CONTROL selects the tap. It resets to tap 3, the
 tap nearest 2.5 ns at TT. The tap for each part is found at test and written by the
-test program before test. At SS tap 0 and at FF tap 7 come nearest 2.5 ns. Shift
+test program before test. At SS tap 0 and at FF tap 6 come nearest 2.5 ns. Shift
 timing is signed with the tap select free, so every tap is timed.
 
-.. list-table:: Tap delays, p0 to p1, in ns (OpenSTA, RVT, no wires, mean of rise and fall)
+.. list-table:: Tap delays, p0 to p1 at the capture gates, in ns (routed top, extracted wires, mean of rise and fall)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -662,40 +662,39 @@ timing is signed with the tap select free, so every tap is timed.
      - TT
      - FF
    * - 0
-     - 2.43
-     - 1.59
-     - 1.13
+     - 2.47
+     - 1.63
+     - 1.16
    * - 1
-     - 2.85
-     - 1.87
-     - 1.33
+     - 2.95
+     - 1.94
+     - 1.39
    * - 2
-     - 3.27
-     - 2.14
-     - 1.52
+     - 3.42
+     - 2.25
+     - 1.61
    * - 3
-     - 3.69
-     - 2.42
-     - 1.72
+     - 3.89
+     - 2.56
+     - 1.83
    * - 4
-     - 4.11
-     - 2.69
-     - 1.91
+     - 4.37
+     - 2.88
+     - 2.06
    * - 5
-     - 4.53
-     - 2.97
-     - 2.11
+     - 4.85
+     - 3.19
+     - 2.29
    * - 6
-     - 4.95
-     - 3.24
-     - 2.30
+     - 5.34
+     - 3.52
+     - 2.52
    * - 7
-     - 5.36
-     - 3.51
-     - 2.50
+     - 5.75
+     - 3.79
+     - 2.71
 
-These figures are from a scratch timing run of the line without wires, and will be
-replaced by those of the placed line.
+These figures come from scripts/tap_delays.tcl on the routed top (route-1).
 
 Lockup latches
 --------------
@@ -733,10 +732,10 @@ change of the captured phase needs test_mode low and a new TEST_CONTROL write.
 Floorplan
 =========
 
-The die is a strip of about 112 x 560 um (5:1) between the ingress crossbar to the
-north and the queue manager to the south. From west to east it holds the top's west
-region (about 100 um), then partitions 0 to 3, with channels of at most 10 um between
-them. A south channel about 10 um tall runs from the west region under the four
+The die is a strip of 601.3 x 115.6 um (5.2:1, planned at about 560 x 112 um)
+between the ingress crossbar to the north and the queue manager to the south. From
+west to east it holds the top's west region (82.9 um), then partitions 0 to 3, each
+with a channel of 8.64 um on its west side. A south channel about 10 um tall runs from the west region under the four
 partitions. It carries the broadcast, the counter events, scan, resets, test controls
 and the partitions' clocks to their south edges, with the top's repeaters and
 pipeline registers. Horizontal top-level wiring cannot pass over a partition, since
@@ -927,6 +926,12 @@ Die length
 with the west region W_west of about 100 um and channels c of at most 10 um,
 100 + 4 x 108 + 3 x 10 = 562 um, that is about 560 um and 5:1 against the 112 um
 height.
+
+As built, the trial netlist made the partition 120.96 um wide (W_p), and its routed
+utilization came to 51.0%, near the 53% it was sized for. The west region is
+82.944 um and each partition has a channel of 8.64 um on its west side, so the die is
+82.944 + 4 x (8.64 + 120.96) = 601.344 um long and 115.56 um tall, 69,491 um2 and
+5.2:1.
 
 South channel
 -------------

@@ -74,7 +74,7 @@ set total_power [expr {$cell_power + $macro_power}]
 # VDD and VSS alternate in a checkerboard centred on the die. Each bump feeds the top
 # layer's straps under its pad.
 proc write_bump_sources {net} {
-  global block bump_pitch bump_pad supply build
+  global block bump_pitch bump_pad supply build tag
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set width [expr {double([$die dx]) / $dbu}]

@@ -2,6 +2,9 @@
 Runs
 ====
 
+The RTL is frozen from commit 23f2f41 (ten top chains). Every run from route-2 on uses
+the frozen RTL.
+
 Each row is one run of the flow on the level named, with the figures that its
 reports gave. Slack is at SS with 5% OCV and 35 ps of setup uncertainty. A dash means
 that the run did not reach the stage that gives the figure.
@@ -59,3 +62,43 @@ that the run did not reach the stage that gives the figure.
      - 0
      - 3,301.9
      - `partition sign-off <2026-12-21-partition-signoff.rst>`__
+   * - route-2
+     - fqa_lane_pair
+     - detailed route, post-route ECO, fill, GDS, views
+     - +7.4
+     - 0
+     - +8.7 (both corners loaded), +8.2 at FF (fast view)
+     - 0
+     - 0 (router)
+     - 3,363.5
+     - `partition rebuilt with post-route ECO <2026-12-21-partition-eco.rst>`__
+   * - signoff-2
+     - fqa_lane_pair
+     - whole sign-off run on route-2, SIGNOFF OPEN (ir pending)
+     - +7.7
+     - 0
+     - +8.7 at FF
+     - 0
+     - 0
+     - 3,363.5
+     - `partition sign-off <2026-12-21-partition-signoff.rst>`__
+   * - route-1
+     - fqa_top
+     - detailed route, post-route ECO, fill, GDS, views
+     - +2.6
+     - 0
+     - +10.1 (both corners loaded)
+     - 0
+     - 0 (router)
+     - 4,341.2 (own cells)
+     - `top routed to GDS <2026-12-21-top-route.rst>`__
+   * - signoff-1
+     - fqa_top
+     - whole sign-off run on route-1, SIGNOFF FAIL
+     - see record
+     - see record
+     - shift hold -581 ps at SS (descriptor ports)
+     - 0
+     - 0
+     - 4,341.2 (own cells)
+     - `top sign-off <2026-12-21-top-signoff.rst>`__

@@ -45,7 +45,7 @@ link_design fqa_top
 set ::clock_tree_built 1
 read_sdc $sdc
 read_spef $root/build/fqa_top/final.spef
-set partitions [lsort [get_full_name [get_cells -filter "ref_name == fqa_lane_pair" *]]]
+set partitions [lsort [lmap cell [get_cells -filter "ref_name == fqa_lane_pair" *] {get_full_name $cell}]]
 if {[llength $partitions] != 4} {
   fail "[llength $partitions] partition instances"
 }
@@ -54,9 +54,32 @@ foreach instance $partitions {
 }
 
 # every net must carry parasitics
-tee -variable annotation -quiet {report_parasitic_annotation}
-if {![regexp -line {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# a driver without loads, such as the tree builder's dummy loads (clkload), has none
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp -line {Found (\d+) unannotated drivers} $annotation]} {
   fail "no annotation report"
+}
+set unannotated 0
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {unannotated drivers} $line]} {
+    set section drivers
+    continue
+  }
+  if {[regexp {partially annotated} $line]} {
+    set section partial
+  }
+  if {$section ne "" && [regexp {^\s+(\S+)$} $line -> pin_name]} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      incr unannotated
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      incr unannotated
+    }
+  }
 }
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

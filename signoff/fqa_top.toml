@@ -1,6 +1,8 @@
 include = "signoff/fqa_top.limits.toml"
 design = "design.json"
 patience = 4
+# aclk is clk divided by two outside the block, with its rising edges aligned to clk's
+related_clocks = [["aclk", "clk"]]
 
 [files]
 synth = "build/fqa_top/synth.v"
@@ -81,3 +83,24 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# the register map is word-aligned with 16-bit registers, and access permissions are
+# not checked (the interface, section Register map)
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "word-aligned addresses, permissions not checked, registers of 16 bits"
+
+# the responses are OKAY (00) or SLVERR (10) only
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the responses are OKAY or SLVERR, never EXOKAY or DECERR"
+
+# the tap select and capture mask are written only with test_mode at 0 and scan_clk
+# idle, and are frozen while test_mode is 1
+[[crossing]]
+scheme = "static"
+from = ["u_regfile.capture_mask", "u_regfile.stagger_tap"]
+modes = ["func"]
+reason = "TEST_CONTROL is written before test with scan_clk idle and frozen in test mode (the specification, section Frozen test control)"

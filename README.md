@@ -9,46 +9,49 @@ the top `fqa_top`, which adds the round master and its broadcast, per-lane decis
 counters, an AXI4-Lite register file and clock, reset and scan control. The block holds
 48 SRAM macros: ten in each partition and eight in the top.
 
-![fqa_top placed](runs/pictures/fqa_top_placed.png)
+![fqa_top routed](runs/pictures/fqa_top_routed.png)
 
-The design is **not signed off**. Both levels are synthesized and placed on the
-designed floorplan, and the partition is routed to GDS with +15.5 ps of setup slack at
-SS and +3.7 ps of hold at FF in the flow's own timing. The first whole sign-off run
-of the partition passes 25 checks and fails two, IR drop and mutants, both listed in
-`signoff/pending` ([record](runs/2026-12-21-partition-signoff.rst)). The top's clock
-tree and routing and its whole sign-off run are still to come. The figures below come from the runs named in [runs/runs.rst](runs/runs.rst): the
-top's synthesis and placement on commit 508ec3c, the partition's route and sign-off on
-commit 67a1315 with the fill fix of f5e23bb, and the testbench figures on commit
-27ef867. The RTL has not changed since 294e1d2, whose only RTL change (packed arrays in
-the counter lane) postdates the top's placement run.
+The design is **not signed off**. Both levels are routed to GDS with 0 router
+violations. The partition's whole sign-off run ends SIGNOFF OPEN: every check passes
+but IR drop, which stands in `signoff/pending` as a fault of the command. The top's
+first whole sign-off run fails on port buffers and slew at a few pins, hold of the
+descriptor ports in shift, and the items that `signoff/pending` lists with their
+figures; the project's flat timing, hold-buffer area at the top and combined IR
+figure miss too ([record](runs/2026-12-21-top-signoff.rst)).
+
+The RTL is frozen at commit 23f2f41 (see below). The figures below come from the
+runs named in [runs/runs.rst](runs/runs.rst): the partition's route-2 and signoff-2 on
+commit def88d9 (flow scripts of d3b5a20, post-route stage of d3b5a20), the top's
+route-1 and signoff-1 on commit 641650f, and the testbench figures on commit 195ac95.
 
 ## Targets and results
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| clock | 1.176 ns at SS, 35 ps setup and 10 ps hold uncertainty, 5% OCV | placed WNS +74.0 ps (partition), +171.8 ps (top), ideal clocks | placement run | not signed |
+| clock | 1.176 ns at SS, 35 ps setup and 10 ps hold uncertainty, 5% OCV | partition: setup +7.7 ps at SS, hold +8.7 ps at FF (sign-off, func and shift); top: +2.6 ps setup at SS, +10.1 ps hold (flow, extracted) | signoff-2, top route-1 | partition met; top see sign-off |
 | throughput | 1 decision per cycle per lane | 1.0000 (lowest lane, workload run) | testbench, workload | met on RTL |
 | admission latency | at most 7 cycles | 6 cycles (decision at the port from edge a+5) | testbench, every run | met on RTL |
 | round broadcast | all eight copies within 5 cycles | written at edge 5 after the report's acceptance | testbench, drain run | met on RTL |
-| cells | about 98,000 (21,000 a partition, 14,000 top) | 104,848 (19,489 a partition, 26,892 top) at trial synthesis | trial synthesis | recorded |
-| SRAM macros | 48 | 48 (WAYS 4) | trial synthesis | met |
-| SLVT share | at most 25% of cells | 18.6% (partition), 16.0% (top), synthesized netlist | trial synthesis | met before repair |
-| partition utilization | 53% | 48.6% placed, sized for 53% after tree and repair | placement run | open until routing |
-| channels | at most 10 um | 8.64 um | floorplan run | met |
-| outline | 5:1 strip | 601.3 x 112.3 um (5.35:1) | floorplan run | see the specification, section Sizes and margins |
-| routing layers | partitions M1-M6, top M1-M7, M8-M9 grid only | partition routed on M1-M6 with 0 router violations | partition route run | top not routed yet |
-| static IR drop | 3% at 1.25 times the heavier load | 0.28% (partition) + 1.47% (top) at 1x on the floorplan, estimates; partition sign-off 0.70% / 0.77% with the SRAMs' Liberty power added (pending, tool) | floorplan IR run, partition sign-off | shift load not run |
-| port budgets | 530 ps, 590 ps, 470 ps, 1,100 ps, 4 ns | in the SDC | early sign-off run, sdc check | passes |
-| hold, lockup latches, hold buffers, chain balance | both modes and corners, under 8%, within 10% | partition: hold +3.7 ps at FF (func, flow timing), 8 chains of 454 to 455 flops; top not run | partition route run | open |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.6% branches; 29 of 30 and 19 of 20 caught, two survivors listed in [runs](runs/2026-12-21-mutants.rst) | make ci | met |
+| cells | about 98,000 (21,000 a partition, 14,000 top) | 104,848 synthesized (19,489 a partition, 26,894 top); placed 22,242 a partition and 32,869 top, 121,837 in all | synthesis, routed databases | recorded |
+| SRAM macros | 48 | 48 (WAYS 4) | synthesis | met |
+| SLVT share | at most 25% of cells | 10.6% (partition), 8.4% (top), routed | make check-routed | met |
+| partition utilization | 53% | 51.0% routed | make check-routed, signoff-2 | met within 0.48 to 0.58 |
+| channels | at most 10 um | 8.64 um | make check-routed | met |
+| outline | 5:1 strip | 601.344 x 115.56 um (5.2:1), 69,491 um2 | floorplan | see the specification, section Sizes and margins |
+| routing layers | partitions M1-M6, top M1-M7, M8-M9 grid only | both levels routed within their layers, 0 router violations; sign-off routing check passes at both levels | route runs, signoff | met |
+| static IR drop | 3% at 1.25 times the heavier load | partition 1.25% func and 0.11% shift, top 1.30% func, in the project's own grid model; shift at the top not measured (OpenSTA crashed); partition sign-off 0.70% / 0.77% with the SRAMs' Liberty power added (pending, tool) | make ir-routed, signoff-2 | open |
+| port budgets | 530 ps, 590 ps, 470 ps, 1,100 ps, 4 ns | in the SDC; sign-off sdc check passes at both levels | signoff | passes |
+| hold, lockup latches, hold buffers, chain balance | both modes and corners, under 8%, within 10% | partition hold +8.7 ps at FF in both modes; no chain crosses a phase, so no lockup latch; hold buffers 4.7% (partition), 8.5% (top); 42 chains of 454 to 456 flops, 0.4% off the mean | signoff-2, make check-routed | top hold buffers and shift hold open |
+| scan shift | every chain shifts | all 8 partition chains and all 42 block chains shift a random pattern with the staggered phases; a broken chain fails | make scan-shift | met |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.6% branches; top draw 29 of 30 and 20 of 20, partition draw 28 of 30 and 20 of 20, survivors listed in [runs](runs/2026-12-21-mutants.rst) | make ci, signoff | met |
 | control outputs after reset | none unknown | none unknown from the eighth cycle (Icarus, four-state) | make check-fourstate | met on RTL |
 
 ## Layout
 
 | level | outline | SRAMs | picture |
 |---|---|---|---|
-| fqa_lane_pair | 120.96 x 99.90 um | 8 fakeregfile_128x64, 2 fakeregfile_64x64 | [placed](runs/pictures/fqa_lane_pair_placed.png) |
-| fqa_top | 601.34 x 112.32 um | 8 fakeregfile_64x64, 4 fqa_lane_pair | [placed](runs/pictures/fqa_top_placed.png) |
+| fqa_lane_pair | 120.96 x 99.90 um | 8 fakeregfile_128x64, 2 fakeregfile_64x64 | [routed](runs/pictures/fqa_lane_pair_routed.png), [placed](runs/pictures/fqa_lane_pair_placed.png) |
+| fqa_top | 601.344 x 115.56 um | 8 fakeregfile_64x64, 4 fqa_lane_pair | [routed](runs/pictures/fqa_top_routed.png), [placed](runs/pictures/fqa_top_placed.png) |
 
 ## Building and testing
 
@@ -56,17 +59,31 @@ The project needs the tools of the `chip` machine: Yosys with read_slang, OpenRO
 OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Icarus Verilog, KLayout and
 the ASAP7 platform. Sign-off is the installed `signoff` command, configured in
 `signoff/fqa_lane_pair.toml` and `signoff/fqa_top.toml`; only its SIGNOFF PASS counts as
-signed off.
+signed off. Its one item that the command itself gets wrong stands in
+`signoff/pending` as a row whose reason starts with 'tool:', with the project's own
+figure that stands in.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the four-state reset check, the partition through placement with its constraint and floorplan checks, the checks' bad-input cases, and the early sign-off run of both levels (about 16 minutes) |
-| `make place LEVEL=fqa_lane_pair` | synthesis, floorplan, power grid, scan flops, global and detailed placement of a level (also `LEVEL=fqa_top`) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the four-state reset check, the partition through placement with its constraint and floorplan checks, the checks' bad-input cases, and the early sign-off run of both levels (about 15 minutes) |
+| `make signoff` | both levels from a clean checkout to GDS and views, the whole `signoff` run of each, then the project's own checks below (several hours) |
+| `make gds views LEVEL=fqa_lane_pair` | a level through synthesis, floorplan, grid, scan, placement, chains, clock tree, routing, post-route repair, fill, GDS and the hand-off views (also `LEVEL=fqa_top`) |
+| `make scan-shift` | shifts a random pattern through every chain of both routed netlists with the staggered phases (Icarus), and a broken chain that must fail |
+| `make flat-timing` | the whole block flat in OpenSTA, both netlists with their parasitics, func and shift at SS and FF, and a bad SDC that must fail |
+| `make check-routed` | SLVT share, partition utilization, channels, hold-buffer area and chain balance on the routed databases, and a bad input that must fail |
+| `make ir-routed` | static IR drop of both routed levels in func and shift, and the block's drop at 1.25 times the heavier load of each level |
 | `make ir LEVEL=...` | static IR drop on the floorplan with the macros' power |
-| `make views` | the partition's LEF and one-corner Liberty views for the top |
-| `make picture-fqa_top` | a picture of a placed level |
+| `make picture-routed-LEVEL` | a picture of a routed level from its GDS |
 
-Outputs go to `build/`, which is not committed.
+Outputs go to `build/`, which is not committed. The hand-off views of a level are in
+`build/LEVEL/views/` (LEF, Liberty at slow, typical and fast, SPEF and the SDC they were
+written from), with `build/LEVEL/final.gds`, `final.v` and `scan_chains.def`.
+
+## RTL freeze
+
+The RTL is frozen from commit 23f2f41, whose change set TOP_CHAINS to 10 for chains of
+balanced length. No RTL change has followed. A later RTL change needs a reason from a report, a review or a
+failing test, and is recorded in `runs/`.
 
 ## Documents
 
@@ -79,7 +96,19 @@ Outputs go to `build/`, which is not committed.
 
 ## Open items
 
-Every item that a check misses stands in `signoff/pending` with its figure. Clock
-trees, routing, GDS, the hand-off views, scan chain stitching with lockup latches, the
-scan shift simulation and the project's own checks of flat timing, IR drop in shift
-mode, hold-buffer area and chain balance are not built yet.
+Every item that a check misses stands in `signoff/pending` with its figure and cause,
+the command's checks as `LEVEL:check` and the project's own checks by name. In short:
+
+- The partition's IR drop: the command adds the specified SRAM power to the
+  fakeregfile Liberty's own placeholder power ('tool:' row), and the project's own
+  routed figure (1.25%) is also over the partition's 0.6% share.
+- The top: outputs without a port buffer, slew at a few pins, shift hold of the
+  descriptor ports of partitions 1 to 3, and clock slew 0.2 ps over at two pins, all
+  for the next layout run; levels stays open while the partition is.
+- Flat timing fails on the scan ports' func budgets across the die and on shift hold;
+  the top's hold buffers are 8.5% of its cell area; the combined IR figure could not
+  be formed because OpenSTA crashed on the top's shift power.
+
+The figures of this README come from the runs of the commits named at its top. The
+partition's route is signed with SIGNOFF OPEN; the top's first sign-off run is the
+record [runs/2026-12-21-top-signoff.rst](runs/2026-12-21-top-signoff.rst).
