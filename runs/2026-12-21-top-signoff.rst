@@ -49,6 +49,12 @@ with the configuration and shift SDC changes below.
      - error: no row for fqa_top in runs/signoff.csv yet
      -
 
+A second whole run with these changes and ``--record`` (the top's figures in
+runs/signoff.csv) gave SIGNOFF FAIL with 25 checks passed: clocks failed because its
+pending row was added after the run had read the list, and slack, electrical and
+levels stayed open. Its figures: setup +8.1 ps at SS in func, hold -581 ps in shift,
+cell area 4,341.2 um2, power 360.8 mW at the workload, 21,816 timed endpoints.
+
 Changes after the whole run, which need no new layout:
 
 - ``related_clocks = [["aclk", "clk"]]``, since aclk is clk divided by two outside the
