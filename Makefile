@@ -283,12 +283,14 @@ flat-timing:
 			grep -h "^PASS\|^FAIL" build/flat_timing/$${mode}_$$corner.log || { echo "FAIL flat $$mode $$corner: no verdict"; status=1; }; \
 		done; \
 	done; \
-	if FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=tests/cases/flat_timing/setup_uncertainty.sdc sta -threads $(THREADS) -no_init -exit \
-			scripts/flat_timing.tcl > build/flat_timing/bad.log 2>&1; then \
-		echo "flat timing: passed tests/cases/flat_timing/setup_uncertainty.sdc"; status=1; \
-	else \
-		echo "flat timing: fails as it must on tests/cases/flat_timing/setup_uncertainty.sdc"; \
-	fi; \
+	for case in tests/cases/flat_timing/*.sdc; do \
+		if FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=$$case sta -threads $(THREADS) -no_init -exit \
+				scripts/flat_timing.tcl > build/flat_timing/bad_$$(basename $$case .sdc).log 2>&1; then \
+			echo "flat timing: passed $$case"; status=1; \
+		else \
+			echo "flat timing: fails as it must on $$case: $$(grep -h '^FAIL' build/flat_timing/bad_$$(basename $$case .sdc).log)"; \
+		fi; \
+	done; \
 	exit $$status
 
 check-routed:

@@ -13,6 +13,21 @@ create_generated_clock -name scan_clk_p2 -source [get_ports scan_clk] -divide_by
   [get_pins {u_clock_control.g_phase\[2\].u_capture_gate.u_cell/GCLK}]
 create_generated_clock -name scan_clk_p3 -source [get_ports scan_clk] -divide_by 1 -invert \
   [get_pins {u_clock_control.g_phase\[3\].u_capture_gate.u_cell/GCLK}]
+
+# registers of phases 1 to 3
+# where the partitions are timing models, the top holds no register on phases 1 to 3, so
+# those phases' ports are timed from the partition's clock pin, the last point of the
+# phase in sight. That is earlier than the partition's registers by the partition's own
+# latency, which makes hold stricter than the registers' mean arrival would.
+set phase_references {}
+foreach phase {0 1 2 3} {
+  lassign [::clock_arrival::measure scan_clk_p$phase] name sinks means
+  if {$phase == 0 || [dict size $sinks] > 0} {
+    dict set phase_references $phase [at_mean_arrival scan_clk_p$phase]
+  } else {
+    dict set phase_references $phase [list -clock scan_clk_p$phase -reference_pin [get_pins u_pair$phase/clk]]
+  }
+}
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
@@ -57,7 +72,7 @@ foreach port [get_ports {scan_in* scan_out*}] {
   dict lappend chain_${direction}puts [expr {$bit < 32 ? $bit / 8 : 0}] $port
 }
 foreach phase {0 1 2 3} {
-  set outside [at_mean_arrival scan_clk_p$phase]
+  set outside [dict get $phase_references $phase]
   set_input_delay {*}$outside -max 4000 [dict get $chain_inputs $phase]
   set_input_delay {*}$outside -min 0 [dict get $chain_inputs $phase]
   set_output_delay {*}$outside -max 4000 [dict get $chain_outputs $phase]
@@ -68,7 +83,7 @@ foreach phase {0 1 2 3} {
 # they only toggle as a side effect of shifting, and get the scan budget against the
 # phase of the registers behind them: a lane's descriptor and decision ports against its
 # partition's phase, the rest against phase 0
-set p0_outside [at_mean_arrival scan_clk_p0]
+set p0_outside [dict get $phase_references 0]
 foreach phase {0 1 2 3} {
   set lane_inputs {}
   set lane_outputs {}
@@ -82,7 +97,7 @@ foreach phase {0 1 2 3} {
       lappend lane_outputs {*}[get_ports "dec_data\[$bit\]"]
     }
   }
-  set outside [at_mean_arrival scan_clk_p$phase]
+  set outside [dict get $phase_references $phase]
   set_input_delay {*}$outside -max 4000 $lane_inputs
   set_input_delay {*}$outside -min 0 $lane_inputs
   set_output_delay {*}$outside -max 4000 $lane_outputs

@@ -160,6 +160,16 @@ chain's scan_out repeats its scan_in after as many shift cycles as the chain has
 flops. Because every chain stays on one phase from port to port, the block has no
 lockup latch, and the tester times each chain's ports against that phase.
 
+The phase's reference is its mean arrival at the registers that it clocks. In the
+top's own sign-off the partitions are timing models and their registers are out of
+sight, so the ports of partitions 1 to 3 are timed from the partition's clock pin.
+That reference is earlier than the registers by the partition's own latency (about
+250 ps at SS), which makes their shift hold stricter than the tester needs. Flat
+timing, with the partitions' netlists, times them against the registers' mean.
+
+In func mode scan_en is 0, so no flop takes its SI pin and the scan inputs carry no
+captured data. Their setup is timed in shift only; hold is timed in both modes.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 25 50

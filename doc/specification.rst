@@ -572,16 +572,30 @@ column, with delay buffers that set the SRAMs' lead on the registers' mean arriv
 
 At the top the tree builder builds the trees behind the muxes of clk and aclk, with
 the eight counter SRAMs on a branch of their own as in the partitions. The four
-partition muxes are kept out of its reach, since it would otherwise delay them by the
-whole insertion delay of the top's tree. Each sits right below its partition's clk
-pin, so that the long wires carry clk and the phase to the mux, and the partition
-pin is driven by a buffer beside it. A partition's timing views count its own tree's
-latency into every arc, so its clk pin must lead the top's registers by that latency,
-the mean register arrival of its slow view. The clk registers, the aclk registers and
-the four partitions are then brought to the latest of them, within 5 ps at the slow
-corner, by delay buffers right behind their muxes, so the SRAMs' lead stays as set.
-The phases pass the same muxes and trees in shift, so no tree balances one phase
-against another.
+partition muxes and the phase inputs of every mux are kept out of its reach, since it
+would otherwise delay the partitions by the whole insertion delay of the top's tree and
+balance the phases against one another through the delay line. Each partition mux sits
+right below its partition's clk pin, so that the long wires carry clk and the phase to
+the mux, and the partition pin is driven by a buffer beside it. Each phase reaches its
+muxes over a line of clock buffers of its own, one every 80 um, along the south channel
+for a partition and straight across the west region for clk and aclk.
+
+A partition's timing views count its own tree's latency into every arc, so its clk pin
+must lead the top's registers by that latency, the mean register arrival of its slow
+view. The clk registers, the aclk registers and the four partitions are balanced at the
+slow corner in three steps, each within about 10 ps (one delay buffer):
+
+1. Behind each mux, the delay from the mux to the registers is brought to the longest
+   of them. This serves both modes, and the SRAMs' lead stays as set.
+2. Ahead of each mux's clk or aclk input, the arrival in func mode is brought to the
+   latest of them.
+3. Ahead of the phase input of the clk, aclk and partition-0 muxes, which all shift on
+   p0, the arrival of scan_clk is brought to the latest of them.
+
+The top's route-1 balanced the func arrivals behind the muxes alone. The aclk
+registers, whose tree is short and whose pin is near its mux, then took 385 ps of delay
+behind the mux, and in shift they were clocked about 230 ps after the clk registers
+(flat timing at SS), which cost hold buffers and failed shift hold at the AXI ports.
 
 Reset
 =====

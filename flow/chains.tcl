@@ -233,6 +233,18 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports -inputs
 if {[info exists buffered_outputs] && $buffered_outputs} {
   buffer_ports -outputs
+
+  # the fast corner's hold repair takes these buffers out again unless they are held
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
+  }
 }
 detailed_placement
 check_placement -verbose

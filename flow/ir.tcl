@@ -25,6 +25,15 @@ if {$stage eq "pdn"} {
   global_placement -density $place_density -overflow 0.3
   repair_ties
   detailed_placement
+} elseif {$mode eq "shift"} {
+  # the shift constraints' generated clocks at the capture gates crash the power report
+  # (Power::findActivity), and the load needs no more than the scan clock's rate in test
+  # mode with every scan flop shifting
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+  set_propagated_clock [all_clocks]
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+  read_spef $build/final.spef
 } else {
   set ::clock_tree_built 1
   read_sdc $root/constraints/${level}_$mode.sdc
@@ -39,7 +48,10 @@ if {$stage eq "pdn"} {
 # partition the total of its own run in the same mode. The solver adds an instance's
 # Liberty power to the power set for it, so the difference is what is set.
 if {$mode eq "shift"} {
-  set_power_activity -global -activity 0.5
+  # every input and register output, rather than -global, which crashes the power report
+  # at the top (Power::findActivity on the partitions' timing models)
+  set_power_activity -input -activity 0.5
+  set_power_activity -pins [get_pins -of_objects [all_registers] -filter "direction == output"] -activity 0.5
   foreach master [dict keys $macro_watts] {
     dict set macro_watts $master 0.1e-3
   }

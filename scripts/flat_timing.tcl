@@ -72,13 +72,48 @@ foreach line [split $annotation "\n"] {
   if {$section ne "" && [regexp {^\s+(\S+)$} $line -> pin_name]} {
     set pin [get_pins -quiet $pin_name]
     if {$pin eq ""} {
+      set pin [get_ports -quiet $pin_name]
+    }
+    if {$pin eq ""} {
+      puts "unannotated driver $pin_name (not found)"
       incr unannotated
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      puts "unannotated driver $pin_name"
       incr unannotated
     }
+  }
+}
+
+# scan inputs in func mode
+# the func constraints drop setup from scan_in, which holds only while every path from it
+# ends on an SI pin of a flop whose SE is held at 0
+set scan_faults {}
+if {$mode eq "func"} {
+  set scan_ends 0
+  foreach path_end [find_timing_paths -from [get_ports scan_in*] -path_delay min \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    incr scan_ends
+    set se_value ""
+    set pins [[$pin instance] pin_iterator]
+    while {[$pins has_next]} {
+      set other [$pins next]
+      if {[get_name [$other port]] eq "SE"} {
+        set se_value [sta::pin_sim_logic_value $other]
+      }
+    }
+    $pins finish
+    if {[get_name [$pin port]] ne "SI" || $se_value ne "0"} {
+      lappend scan_faults "[get_full_name $pin] (SE $se_value)"
+    }
+  }
+  set scan_inputs [llength [get_ports scan_in*]]
+  puts "figure flat_${mode}_${corner}_scan_in_endpoints $scan_ends"
+  if {$scan_ends < $scan_inputs} {
+    lappend scan_faults "$scan_ends endpoints for $scan_inputs scan inputs"
   }
 }
 
@@ -99,6 +134,9 @@ if {$hold < 0} {
 }
 if {$unannotated > 0} {
   lappend faults "$unannotated drivers without parasitics"
+}
+if {[llength $scan_faults] > 0} {
+  lappend faults "scan inputs reach [join [lrange $scan_faults 0 4] {, }]"
 }
 if {[llength $faults] > 0} {
   fail [join $faults ", "]

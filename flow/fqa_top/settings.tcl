@@ -60,16 +60,17 @@ set buffered_outputs 1
 set place_density 0.60
 set cell_padding 0
 set setup_margin 0
-# hold is repaired with room for what detailed routing takes, so that the post-route
-# stage finds nothing to repair
-set hold_margin 18
+# hold is repaired with room for what detailed routing takes. 18 ps put 8.5% of the
+# cell area into hold buffers, most of them on scan paths at the fast corner.
+set hold_margin 10
 
 # clock tree
 # the counter SRAMs lead the top's registers as in the partitions. Partition clock pins are
 # fed by their own lines of buffers, and the clocks' trees are balanced to within
 # clock_balance_tolerance (ps) at their muxes.
 set clock_buffer BUFx12_ASAP7_75t_L
-set clock_cluster_size 40
+# leaves of 40 registers reached 60.2 ps of slew at the typical corner
+set clock_cluster_size 30
 set clock_cluster_diameter 80
 set sram_clock_lead 60
 set delay_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
