@@ -14,20 +14,6 @@ create_generated_clock -name scan_clk_p2 -source [get_ports scan_clk] -divide_by
 create_generated_clock -name scan_clk_p3 -source [get_ports scan_clk] -divide_by 1 -invert \
   [get_pins {u_clock_control.g_phase\[3\].u_capture_gate.u_cell/GCLK}]
 
-# registers of phases 1 to 3
-# where the partitions are timing models, the top holds no register on phases 1 to 3, so
-# those phases' ports are timed from the partition's clock pin, the last point of the
-# phase in sight. That is earlier than the partition's registers by the partition's own
-# latency, which makes hold stricter than the registers' mean arrival would.
-set phase_references {}
-foreach phase {0 1 2 3} {
-  lassign [::clock_arrival::measure scan_clk_p$phase] name sinks means
-  if {$phase == 0 || [dict size $sinks] > 0} {
-    dict set phase_references $phase [at_mean_arrival scan_clk_p$phase]
-  } else {
-    dict set phase_references $phase [list -clock scan_clk_p$phase -reference_pin [get_pins u_pair$phase/clk]]
-  }
-}
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
@@ -61,6 +47,21 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # the tester's channels reach the pins through the neighbouring blocks' buffers
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
+
+# registers of phases 1 to 3
+# where the partitions are timing models, the top holds no register on phases 1 to 3, so
+# those phases' ports are timed from the partition's clock pin, the last point of the
+# phase in sight. That is earlier than the partition's registers by the partition's own
+# latency, which makes hold stricter than the registers' mean arrival would.
+set phase_references {}
+foreach phase {0 1 2 3} {
+  lassign [::clock_arrival::measure scan_clk_p$phase] name sinks means
+  if {$phase == 0 || [dict size $sinks] > 0} {
+    dict set phase_references $phase [at_mean_arrival scan_clk_p$phase]
+  } else {
+    dict set phase_references $phase [list -clock scan_clk_p$phase -reference_pin [get_pins u_pair$phase/clk]]
+  }
+}
 
 # scan chains, west
 # the tester's 4 ns, against the phase of the registers at the chain's inner end: bits

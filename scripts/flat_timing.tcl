@@ -71,15 +71,15 @@ foreach line [split $annotation "\n"] {
   }
   if {$section ne "" && [regexp {^\s+(\S+)$} $line -> pin_name]} {
     set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $pin_name]
-    }
-    if {$pin eq ""} {
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $pin_name] ne ""} {
+      set net [get_nets -quiet $pin_name]
+    } else {
       puts "unannotated driver $pin_name (not found)"
       incr unannotated
       continue
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
       puts "unannotated driver $pin_name"
       incr unannotated
