@@ -234,7 +234,9 @@ buffer_ports -inputs
 if {[info exists buffered_outputs] && $buffered_outputs} {
   buffer_ports -outputs
 
-  # the fast corner's hold repair takes these buffers out again unless they are held
+  # the fast corner's hold repair takes these buffers out again unless they are held.
+  # global_connect passes over a held cell, so the supplies are joined first.
+  global_connect
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} {
       continue

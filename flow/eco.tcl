@@ -25,7 +25,12 @@ puts "figure eco_hold_before_ps [format %.1f [sta::time_sta_ui [sta::worst_slack
 # setup or hold below that margin is changed.
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
+set slew_before 0
+if {[info exists eco_repair_design] && $eco_repair_design} {
+  set slew_before [sta::max_slew_violation_count]
+  puts "figure eco_slew_violations_before $slew_before"
+}
+if {$setup_before < 0 || $hold_before < $eco_hold_margin || $slew_before > 0} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -37,6 +42,9 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
   }
   # the resizer's edits report to the global router, which must hold routes by then
   global_route
+  if {$slew_before > 0} {
+    repair_design
+  }
   if {$setup_before < 0} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   }

@@ -104,3 +104,11 @@ scheme = "static"
 from = ["u_regfile.capture_mask", "u_regfile.stagger_tap"]
 modes = ["func"]
 reason = "TEST_CONTROL is written before test with scan_clk idle and frozen in test mode (the specification, section Frozen test control)"
+
+# setup from scan_in is a false path in func mode, where scan_en is 0 and no flop takes SI
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_pair*.scan_in"]
+modes = ["func"]
+reason = "scan_en is 0 in func mode, so the partitions' first scan flops never take what scan_in carries; the chains are timed in shift"

@@ -1,6 +1,7 @@
 # buffer lines
 # a clock line runs from its net's source to one load along the given corners, one
-# buffer every clock_repeater_distance and the last one at the end, which takes the load
+# buffer every clock_repeater_distance. The first sits at the source, which is often a
+# small cell such as a capture gate, and the last drives the load over one spacing.
 set channel_y [expr {round(($south_channel / 2.0) * $dbu)}]
 set repeater_distance [expr {round($clock_repeater_distance * $dbu)}]
 
@@ -18,7 +19,7 @@ proc buffer_line {net load prefix corners_x corners_y} {
   set input $net
   for {set index 1} {$index <= $count} {incr index} {
     # the point at this share of the path
-    set left [expr {double($length) * $index / $count}]
+    set left [expr {double($length) * ($index - 1) / $count}]
     for {set leg 0} {$leg < $legs} {incr leg} {
       set xa [lindex $corners_x $leg]
       set ya [lindex $corners_y $leg]

@@ -1,0 +1,115 @@
+=======================================
+Top clocks, port buffers and shift ports
+=======================================
+
+The top's route-1 and its sign-off left five faults that need a new layout: outputs
+without port buffers, a slow phase wire, aclk registers clocked late in shift, shift
+hold at the ports of partitions 1 to 3, and 8.5% of the cell area in hold buffers.
+This record gives their causes, the changes to the scripts, and how far route-2 got.
+
+Causes
+======
+
+Port buffers
+   The chain stage buffers every output (466 buffers in ``chains.odb``). The hold
+   session at FF after the clock tree took every one of them out again (0 in
+   ``cts.odb``), so 304 decision outputs met partition pins directly.
+
+aclk in shift
+   Route-1 balanced the func arrivals behind the muxes alone. clk reaches its mux
+   after about 170 ps of port wire and buffers, aclk after 34 ps, and the aclk tree is
+   short, so aclk took 385 ps of delay behind its mux. In shift both muxes take p0 at
+   about the same time, and the delay then stands between the two groups of
+   registers. Flat timing at SS, on route-1:
+
+   ::
+
+      u_clock_control.u_clk_mux.u_cell/Y    (scan_clk_p0 ^) r 94.66:109.28
+      u_clock_control.u_aclk_mux.u_cell/Y   (scan_clk_p0 ^) r 86.34:99.94
+      u_regfile.read_decode$_SDFF_PP0_/CLK  (scan_clk_p0 ^) r 480.54:549.17
+      _47618_/CLK                           (scan_clk_p0 ^) r 319.65:372.08
+
+   The AXI inputs, referenced to the mean of p0, missed hold at the aclk registers by
+   up to 109 ps (flat timing, shift, SS).
+
+Phase wire
+   p0 reached the clk and partition-0 muxes over one unbuffered net, 0.49 ns of slew.
+   repair_clock_nets does not buffer the held phase nets.
+
+Shift ports of partitions 1 to 3
+   The top holds no register on p1 to p3, so the mean-arrival reference of those
+   phases found no sink and fell back to the ideal clock (-581 ps at SS).
+
+Scan inputs in func mode
+   In flat timing, scan_in[28] missed its 530 ps func budget by 100.5 ps across the die
+   into partition 3. With scan_en at 0 no flop takes SI.
+
+Changes
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+   * - port buffers
+     - the chain stage sets dont_touch on every output port's buffer
+   * - aclk in shift
+     - three balance steps: behind the muxes (mux to registers, both modes), ahead of
+       A1 (func arrival) and ahead of B1 on p0 (scan_clk arrival)
+   * - phase wire
+     - a line of clock buffers from each capture gate to each mux, one every 80 um
+   * - shift ports of partitions 1 to 3
+     - the reference is the partition's clock pin where the partitions are models;
+       flat timing keeps the registers' mean
+   * - scan inputs in func mode
+     - setup from scan_in is a false path; flat timing checks that all 42 paths end
+       on SI pins with SE at 0 and fails when scan_en is set to 1
+   * - hold buffers
+     - hold margin of the clock tree and global route stages 18 to 10 ps
+   * - clock slew 60.2 ps
+     - leaf clusters of 30 registers in place of 40
+
+A virtual clock per phase, with the partition pin's arrival plus the partition's own
+latency, was tried on route-1 first. With the tap select free the capture clock spans
+every tap and the virtual launch has no common path with it, so hold read -2.82 ns at
+SS. The clock pin as reference shares the delay line with the capture clock and read
+-184 ps at SS, the partition's own latency less the top's input buffers.
+
+The top's shift power report crashed OpenSTA in ``Power::findActivity`` with the
+global activity set. With the activity set on the inputs and on every register output,
+and the scan clock alone in place of the shift constraints' generated clocks, it runs.
+
+Route-2
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS unless named)
+     - route-1
+     - route-2
+   * - func arrival, clk / aclk / partitions (ps)
+     - 432.9 / 429.9 / 430.1 to 442.1
+     - 457.8 / 446.9 / 447.4 to 464.8
+   * - scan_clk at the p0 muxes, clk / aclk / partition 0 (ps)
+     - 94.7 / 86.3 / not balanced
+     - 425.5 / 438.6 / 435.2
+   * - aclk delay behind its mux (ps)
+     - 385
+     - 279 (all groups 271.5 to 281.4)
+   * - phase line buffers
+     - none
+     - 2, 4, 6 and 7 to the partitions, 1 each to clk and aclk
+   * - setup after the tree's repair
+     - +0.5
+     - +0.1
+   * - hold at FF before repair
+     - -25.6
+     - -31.5, 2,143 endpoints
+
+Route-2 was stopped in the hold repair at FF after the clock tree: the session ran for
+over 40 minutes on one core inside the timer's common-path pessimism removal, which the
+delay line's eight taps multiply, and had not finished its first pass. Routing, the
+post-route stage, GDS and sign-off of route-2 were not reached, so the README's layout
+figures remain route-1's.
