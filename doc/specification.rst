@@ -827,7 +827,8 @@ placement. If it shows the split to be wrong, the split is revised with the sum 
 at 2.4%.
 
 The functional load is the sustained workload. The shift load is a random-fill shift
-at 100 MHz on the netlist with every clock gate open. Macros count 2.5 mW (128x64)
+at 100 MHz on the netlist with every clock gate open, modelled by every input and
+register output toggling in half the scan clock's cycles. Macros count 2.5 mW (128x64)
 and 1.2 mW (64x64) in func and 0.1 mW in shift, in place of their Liberty's
 placeholder power, so every drop figure is an estimate. The heavier of the two loads
 sets the drop. Sign-off measures the functional drop at each level, and a project

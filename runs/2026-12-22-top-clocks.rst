@@ -5,7 +5,8 @@ Top clocks, port buffers and shift ports
 The top's route-1 and its sign-off left five faults that need a new layout: outputs
 without port buffers, a slow phase wire, aclk registers clocked late in shift, shift
 hold at the ports of partitions 1 to 3, and 8.5% of the cell area in hold buffers.
-This record gives their causes, the changes to the scripts, and how far route-2 got.
+This record gives their causes, the changes to the scripts, and the results of
+route-2 and its sign-off.
 
 Causes
 ======
@@ -83,6 +84,9 @@ and the scan clock alone in place of the shift constraints' generated clocks, it
 Route-2
 =======
 
+``make gds views LEVEL=fqa_top`` with 8 threads on commit c3152d4, from synthesis,
+since the func SDC changed. Flow figures are the flow's own OpenSTA reports.
+
 .. list-table::
    :header-rows: 1
 
@@ -98,18 +102,102 @@ Route-2
    * - aclk delay behind its mux (ps)
      - 385
      - 279 (all groups 271.5 to 281.4)
-   * - phase line buffers
-     - none
-     - 2, 4, 6 and 7 to the partitions, 1 each to clk and aclk
-   * - setup after the tree's repair
-     - +0.5
-     - +0.1
-   * - hold at FF before repair
+   * - hold at FF after the tree, before repair
      - -25.6
-     - -31.5, 2,143 endpoints
+     - -31.5 (2,143 endpoints)
+   * - hold buffers after the tree
+     - 4,036
+     - 2,237
+   * - setup after global route and repair
+     - -35.8
+     - -51.0 (scan_out[25] from partition 3 in func)
+   * - setup and hold after the post-route stage
+     - +2.6 / +10.1
+     - +16.6 / +9.2 at FF
+   * - hold-buffer share of the top's cell area
+     - 8.5%
+     - 4.9%
+   * - cell area, own cells (um2)
+     - 4,341.2
+     - 4,218.6
 
-Route-2 was stopped in the hold repair at FF after the clock tree: the session ran for
-over 40 minutes on one core inside the timer's common-path pessimism removal, which the
-delay line's eight taps multiply, and had not finished its first pass. Routing, the
-post-route stage, GDS and sign-off of route-2 were not reached, so the README's layout
-figures remain route-1's.
+The hold repair after the tree ran 50 minutes on one core, most of it in the timer's
+common-path pessimism removal, which the delay line's eight taps multiply.
+
+Sign-off of route-2 (signoff-3)
+===============================
+
+``signoff run signoff/fqa_top.toml --record`` with 8 jobs: SIGNOFF FAIL, 22 passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-2 (route-1)
+     - signoff-3 (route-2)
+   * - setup at SS, func
+     - +8.1 ps
+     - +10.3 ps
+   * - hold at FF, func
+     - +9.3 ps
+     - +6.6 ps
+   * - hold at SS, shift
+     - -581 ps
+     - -188 ps (partitions 1 to 3, clock-pin reference)
+   * - clock skew / port skew
+     - 190 / 160 ps
+     - 64 / 35 ps
+   * - clock slew
+     - 60.2 ps
+     - 45.5 ps
+   * - slew over 0.32 ns at SS
+     - 8 pins
+     - 14 pins
+
+New failures, each with its fix in the next run's scripts (commit b08a8a3):
+
+- grid and ir: 932 supply pins of the 466 held output buffers were on no net, because
+  global_connect passes over dont_touch cells. The chain stage now joins the supplies
+  first.
+- crossings: with setup from scan_in false in func mode, sign-off takes scan_in as
+  asynchronous. A static crossing entry with its reason makes the check pass on the
+  same layout (``signoff run --only crossings``).
+- clocks failed only on the pending row that the fixed slew made stale; the row is
+  gone.
+- electrical: place1024/A at 0.517 ns and tap_queue D pins up to 0.443 ns after
+  routing, and the p0 phase lines' first buffers at 0.335 ns behind the capture gate.
+  The post-route stage of the top now repairs slew on extracted wires, and each line's
+  first buffer sits beside its gate.
+
+Project checks on route-2
+=========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - make check-routed
+     - PASS at both levels; top SLVT 8.7%, hold buffers 4.9%, chains 0.4% off
+   * - make scan-shift
+     - PASS, 8 and 42 chains; a tied scan input fails
+   * - make flat-timing
+     - FAIL: func setup -6.0 ps at SS, func hold -7.8 ps at SS and -13.6 ps at FF,
+       shift hold +31.5 ps at SS and -2.3 ps at FF; both bad SDCs fail
+   * - make ir-routed
+     - FAIL: combined 3.12% and 3.35% against 3%; the top's shift figure (0.13% and
+       0.16%) now runs
+
+Flat timing read partition 0's decisions into the top's event channel 14 to 23 ps worse
+at FF than the flow did with the partition's fast view, so the top's post-route hold
+margin goes from 12 to 25 ps. A shift SDC whose references were measured before its
+case analysis lost every path from the AXI inputs and read +33.9 ps where the same
+layout misses by 109 ps. The references are now measured after case analysis, derates
+and loads.
+
+Route-3
+=======
+
+Route-3 (commit b08a8a3) was started from the floorplan, since the top's settings
+changed, and had not reached routing when this record was written. Its figures are
+not in the README.

@@ -102,3 +102,23 @@ that the run did not reach the stage that gives the figure.
      - 0
      - 4,341.2 (own cells)
      - `top sign-off <2026-12-21-top-signoff.rst>`__
+   * - route-2
+     - fqa_top
+     - detailed route, post-route ECO, fill, GDS, views
+     - +16.6
+     - 0
+     - +9.2 at FF (both corners loaded)
+     - 0
+     - 0 (router)
+     - 4,218.6 (own cells)
+     - `top clocks, port buffers and shift ports <2026-12-22-top-clocks.rst>`__
+   * - signoff-3
+     - fqa_top
+     - whole sign-off run on route-2, SIGNOFF FAIL
+     - +10.3
+     - 0
+     - shift hold -188 ps at SS (descriptor ports of partitions 1 to 3)
+     - 0
+     - 0
+     - 4,218.6 (own cells)
+     - `top clocks, port buffers and shift ports <2026-12-22-top-clocks.rst>`__
