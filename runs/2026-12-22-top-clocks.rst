@@ -198,6 +198,28 @@ and loads.
 Route-3
 =======
 
-Route-3 (commit b08a8a3) was started from the floorplan, since the top's settings
-changed, and had not reached routing when this record was written. Its figures are
-not in the README.
+Route-3 (commit b08a8a3) ran from the floorplan, since the top's settings changed, and
+was stopped in its post-route stage when the session ended. How far it got:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - clock tree
+     - func arrivals 446.8 to 464.1 ps at SS; setup +2.4 ps; 2,228 hold buffers at FF
+   * - global route and repair
+     - setup -140.8 ps (TNS -205.9), scan_out[29] from partition 3 in func; hold +2.4
+       ps at FF; no overflow
+   * - detailed route
+     - 0 router violations
+   * - post-route stage, before repair
+     - setup -161.9 ps, hold -11.0 ps, 8 slew violations (extracted)
+   * - post-route stage, hold repair
+     - 4,644 endpoints under the 25 ps margin; stopped in the first pass
+
+The partitions' scan outputs in func mode bind setup at every run of the top: they
+cross the die to the west edge against the 470 ps output budget. The post-route stage
+of route-1 and route-2 repaired them. The 25 ps hold margin of the post-route stage
+puts 4,644 endpoints into repair, against 2,143 at the tree's 10 ps, and may cost more
+hold buffers than the 14 to 23 ps that flat timing asks for.

@@ -122,3 +122,13 @@ that the run did not reach the stage that gives the figure.
      - 0
      - 4,218.6 (own cells)
      - `top clocks, port buffers and shift ports <2026-12-22-top-clocks.rst>`__
+   * - route-3
+     - fqa_top
+     - stopped in the post-route hold repair
+     - -161.9 (extracted, before repair)
+     - not recorded
+     - -11.0 (extracted, before repair)
+     - 0
+     - 0 (router)
+     - not recorded
+     - `top clocks, port buffers and shift ports <2026-12-22-top-clocks.rst>`__

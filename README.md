@@ -20,7 +20,8 @@ slew is over the limit at 14 pins, and the shift hold of the ports of partitions
 3 cannot be judged by the command (a 'tool:' row, with flat timing standing in). The
 project's flat timing and combined IR figure miss too
 ([record](runs/2026-12-22-top-clocks.rst)). The scripts of commit b08a8a3 carry a fix
-for each of the top's layout faults and have not yet been run to GDS.
+for each of the top's layout faults; their run (route-3) was stopped in its
+post-route stage.
 
 The RTL is frozen at commit 23f2f41 (see below). The figures below come from the
 runs named in [runs/runs.rst](runs/runs.rst): the partition's route-2 and signoff-2 on
