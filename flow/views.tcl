@@ -32,6 +32,15 @@ read_spef $spef
 if {$::env(VIEW_CORNER) ne "typical"} {
   file delete $spef
 }
+
+# timing model, one corner per session
+# written before any timing query in the session. After one, write_timing_model put 27
+# to 30 ps more on every clock-to-output arc at the fast corner, which hid hold misses
+# at the top.
+write_timing_model -library_name ${level}_$::env(VIEW_CORNER) -cell_name $level \
+  $build/views/${level}_$::env(VIEW_CORNER).lib
+
+# slack
 puts "figure views_setup_$::env(VIEW_CORNER)_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts "figure views_hold_$::env(VIEW_CORNER)_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 
@@ -41,10 +50,6 @@ set latency [open $build/views/${level}_$::env(VIEW_CORNER).latency w]
 puts $latency [format %.1f [mean_clock_arrival clk]]
 close $latency
 puts "figure views_clock_latency_$::env(VIEW_CORNER)_ps [format %.1f [mean_clock_arrival clk]]"
-
-# timing model, one corner per session
-write_timing_model -library_name ${level}_$::env(VIEW_CORNER) -cell_name $level \
-  $build/views/${level}_$::env(VIEW_CORNER).lib
 
 # abstract
 if {$::env(VIEW_CORNER) eq "typical"} {

@@ -116,10 +116,9 @@ proc sram_orientation {inst} {
 }
 
 # post-route repair
-# hold on extracted wires, with room for the few picoseconds that flat timing loses
-# flat timing of route-2 read hold 14 to 23 ps worse than the partition's fast view at
-# the paths from partition 0 to the event channel, so the top keeps 25 ps
-set eco_hold_margin 25
+# hold on extracted wires keeps the same margin as placement, for the few picoseconds
+# that flat timing loses against the partition's views
+set eco_hold_margin 10
 # slew is repaired again on extracted wires, since the long nets of the round broadcast
 # and the partitions' outputs reached 0.52 ns against the estimate's 0.32
 set eco_repair_design 1
