@@ -9,7 +9,7 @@ HASHES := build/flow_hash
 .NOTINTERMEDIATE:
 .SECONDEXPANSION:
 .PHONY: synth floorplan pdn ir scan global_place place chains cts global_route route eco final gds views ci-flow check-floorplan check-constraints check-cases FORCE \
-	ir-routed scan-shift flat-timing check-routed signoff signoff-pair signoff-top
+	ir-routed scan-shift flat-timing check-routed phase-arrivals scan-chain-table signoff signoff-pair signoff-top
 
 # content hashes
 # a stage depends on the hashes of its inputs. A hash file is rewritten only when the
@@ -292,14 +292,44 @@ flat-timing:
 		done; \
 	done; \
 	for case in tests/cases/flat_timing/*.sdc; do \
-		if FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=$$case sta -threads $(THREADS) -no_init -exit \
+		mode=$$(basename $$case | cut -d_ -f1); \
+		if FLAT_MODE=$$mode FLAT_CORNER=slow FLAT_SDC=$$case sta -threads $(THREADS) -no_init -exit \
 				scripts/flat_timing.tcl > build/flat_timing/bad_$$(basename $$case .sdc).log 2>&1; then \
 			echo "flat timing: passed $$case"; status=1; \
 		else \
 			echo "flat timing: fails as it must on $$case: $$(grep -h '^FAIL' build/flat_timing/bad_$$(basename $$case .sdc).log)"; \
 		fi; \
 	done; \
+	grep -v "^0 $$(grep -c '^0 ' build/fqa_lane_pair/scan_chains.txt | xargs expr -1 +) " build/fqa_lane_pair/scan_chains.txt \
+		> build/flat_timing/short_chain.txt; \
+	if FLAT_MODE=func FLAT_CORNER=slow FLAT_CHAINS="build/flat_timing/short_chain.txt build/fqa_top/scan_chains.txt" \
+			sta -threads $(THREADS) -no_init -exit scripts/flat_timing.tcl > build/flat_timing/bad_short_chain.log 2>&1; then \
+		echo "flat timing: passed a chain table without chain 0's last register"; status=1; \
+	else \
+		echo "flat timing: fails as it must without chain 0's last register: $$(grep -h '^FAIL' build/flat_timing/bad_short_chain.log)"; \
+	fi; \
 	exit $$status
+
+# arrival of each scan clock phase at its registers, for every tap, at each corner
+phase-arrivals:
+	@mkdir -p build/fqa_top/reports build/fqa_top/logs
+	@status=0; \
+	for corner in slow typical fast; do \
+		PHASE_CORNER=$$corner sta -threads $(THREADS) -no_init -exit scripts/phase_arrivals.tcl \
+			> build/fqa_top/logs/phase_arrivals_$$corner.log 2>&1 || status=1; \
+		grep -h "^PASS\|^FAIL" build/fqa_top/logs/phase_arrivals_$$corner.log || { echo "FAIL phase arrivals $$corner: no verdict"; status=1; }; \
+	done; \
+	exit $$status
+
+# the block's scan chain definitions, from both levels' chain tables, and the page of the
+# integration notes that lists them; the broken table in tests/cases must fail
+scan-chain-table: build/fqa_lane_pair/scan_chains.txt build/fqa_top/scan_chains.txt
+	@mkdir -p build/fqa_top/views
+	python3 scripts/scan_chain_table.py $^ --tsv build/fqa_top/views/fqa_top_scan_chains.tsv --rst doc/scan_chains.rst
+	@if python3 scripts/scan_chain_table.py tests/cases/scan_chains/pair_wrong_length.txt tests/cases/scan_chains/top.txt > /dev/null 2>&1; then \
+		echo "scan chain table: passed tests/cases/scan_chains/pair_wrong_length.txt"; exit 1; \
+	fi
+	@echo "scan chain table: fails as it must on tests/cases/scan_chains/pair_wrong_length.txt"
 
 check-routed:
 	@status=0; \

@@ -79,15 +79,19 @@ set_output_delay {*}$aclk_outside -max 1100 $axi_outputs
 set_output_delay {*}$aclk_outside -min 0 $axi_outputs
 
 # scan chain ends, west
-# in func mode only their hold matters, so they take the descriptors' and decisions' budgets
-set_input_delay {*}$clk_outside -max 530 [get_ports scan_in*]
-set_input_delay {*}$clk_outside -min 0 [get_ports scan_in*]
 # scan_en is 0 in func mode, so no flop takes its SI pin and a scan input reaches no
 # captured data. Setup from scan_in is timed in shift only. The flat timing check shows
 # that every path from scan_in ends on an SI pin whose flop has SE at 0.
+set_input_delay {*}$clk_outside -max 530 [get_ports scan_in*]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_in*]
 set_false_path -setup -from [get_ports scan_in*]
 set_output_delay {*}$clk_outside -max 470 [get_ports scan_out*]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
+# a scan output carries the last register of its chain, which the tester or the next
+# block's scan input samples only in shift, so its setup is timed in shift only. The
+# flat timing check shows that every path to scan_out starts at a chain's last register.
+# Its hold keeps the zero minimum of the other outputs.
+set_false_path -setup -to [get_ports scan_out*]
 
 # capture mask
 # the mask register on aclk feeds the capture gates' enables, which scan_clk samples

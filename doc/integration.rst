@@ -162,13 +162,32 @@ lockup latch, and the tester times each chain's ports against that phase.
 
 The phase's reference is its mean arrival at the registers that it clocks. In the
 top's own sign-off the partitions are timing models and their registers are out of
-sight, so the ports of partitions 1 to 3 are timed from the partition's clock pin.
-That reference is earlier than the registers by the partition's own latency (about
-250 ps at SS), which makes their shift hold stricter than the tester needs. Flat
-timing, with the partitions' netlists, times them against the registers' mean.
+sight, so the scan ports of partitions 1 to 3 are timed from the partition's clock
+pin. That reference is earlier than the registers by the partition's own latency
+(about 250 ps at SS), which makes their shift hold stricter than the tester needs.
+Flat timing, with the partitions' netlists, times them against the registers' mean.
 
 In func mode scan_en is 0, so no flop takes its SI pin and the scan inputs carry no
-captured data. Their setup is timed in shift only; hold is timed in both modes.
+captured data. A scan output carries the last register of its chain, which the tester
+or the next block samples only in shift. Setup at both is therefore timed in shift
+only, and hold in both modes.
+
+Functional ports in test
+------------------------
+
+While scan_en is 1 every scan flop takes SI, so no register samples a functional
+input (desc_*, drain_*, s_axi_* inputs), and the neighbouring blocks may drive
+anything on them. The shift constraints give these inputs only a 4 ns bound from the
+pin to the input register and no hold check. The functional outputs change with the
+shifted data throughout the shift, and nothing outside should act on them while
+test_mode is 1.
+
+A capture pulse samples the functional inputs of the registers on the captured phase,
+as in func mode. From the last shift edge before scan_en falls until the capture edge
+of that phase has passed, the tester or the neighbouring blocks must hold those inputs
+at the values that the pattern assumes, and they may change again only after scan_en
+has risen for the next shift. Capture is not a signed timing mode, so no input delay
+is given for it.
 
 .. list-table::
    :header-rows: 1

@@ -882,6 +882,25 @@ Every port of a partition is registered next to its pin, so a path from a die pi
 a partition register holds only the top-level wire and its repeaters besides the port
 budget.
 
+Port budgets count from the mean clock arrival at the registers of the port's clock.
+The top's sign-off times the partitions by their timing models, so that mean is taken
+over the top's own registers. Flat timing of the whole block sees every register and
+takes the mean over all of them, the partitions' included. The two references cannot
+be made one without changing how sign-off picks its reference, so both are kept, and
+flat timing prints the offset between them (flat_func_slow_reference_offset_ps_clk and the
+like). A port path that passes in one and fails in the other by less than that offset
+is a matter of reference, not of layout.
+
+In shift mode no register samples a functional input, because scan_en at 1 makes
+every scan flop take SI, and the registers kept out of the chains have their clock
+stopped by test_mode. The shift constraints therefore bound each functional input at
+4 ns from the pin to its register without a hold check, as for an asynchronous input.
+Flat timing shows that every register that these inputs reach takes SI or is stopped,
+and the scan shift simulation drives them with random values throughout the shift.
+In func mode no register samples a scan output, so its setup is timed in shift only,
+and flat timing shows that every path to scan_out starts at the last register of its
+chain.
+
 The S3 loop has about 950 ps for logic. The kit's DFFHQNx1 at SS has a clock-to-output
 delay of 66 ps unloaded and a setup time of 30 ps (OpenSTA on the SS Liberty), which
 with the 35 ps uncertainty leaves 1,045 ps. The 5% late derate on a path of about

@@ -62,9 +62,21 @@ foreach inst [$block getInsts] {
 }
 
 # utilization
-# cells, taps and SRAMs over the core, less the area of hardened blocks
+# cells, taps and SRAMs over the core, less the area of hardened blocks. Where the level
+# sets placed_growth, the placed cells are projected to their routed area with it.
+set growth 1.0
+if {[info exists placed_growth]} {
+  set growth $placed_growth
+}
 set used 0.0
-foreach inst [concat $cells $macros] {
+foreach inst $cells {
+  set area [area [bbox $inst]]
+  if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+    set area [expr {$growth * $area}]
+  }
+  set used [expr {$used + $area}]
+}
+foreach inst $macros {
   set used [expr {$used + [area [bbox $inst]]}]
 }
 set free [area [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
@@ -74,7 +86,7 @@ foreach inst $blocks {
 set utilization [expr {$used / $free}]
 lassign $utilization_limits low high
 item [expr {$utilization >= $low && $utilization <= $high}] utilization \
-  "[format %.3f $utilization] (limits $low to $high)"
+  "[format %.3f $utilization] with the placed cells taken at $growth times their area (limits $low to $high)"
 
 # macros
 # inside the core, on the manufacturing grid, not overlapping, fixed in place

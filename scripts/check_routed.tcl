@@ -82,14 +82,14 @@ item [expr {$hold_share < 8.0}] hold_buffer_area \
   "[format %.1f $hold_share]% of [format %.1f $cell_area] um2 (under 8%)"
 
 # utilization
-# a partition's cells, taps and macros over its core, fill left out, near the
-# specification's 53%, since the core was sized for it from the first routed run
+# a partition's cells, taps and macros over its core, fill left out, at the
+# specification's 53% within one point
 if {[llength $blocks] == 0} {
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   set utilization [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
-  item [expr {$utilization >= 0.48 && $utilization <= 0.58}] utilization \
-    "[format %.3f $utilization] (53% planned, 0.48 to 0.58 accepted)"
+  item [expr {$utilization >= 0.52 && $utilization <= 0.54}] utilization \
+    "[format %.3f $utilization] (0.52 to 0.54)"
 }
 
 # channels

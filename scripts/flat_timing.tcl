@@ -42,15 +42,42 @@ read_verilog $root/build/fqa_lane_pair/final.v
 read_verilog $root/build/fqa_top/final.v
 link_design fqa_top
 
-set ::clock_tree_built 1
-read_sdc $sdc
-read_spef $root/build/fqa_top/final.spef
+# parasitics before the constraints, so that the port references are chosen on the
+# extracted layout, and again after them, since the timer keeps the reduced nets that
+# it built before the SDC's loads
 set partitions [lsort [lmap cell [get_cells -filter "ref_name == fqa_lane_pair" *] {get_full_name $cell}]]
 if {[llength $partitions] != 4} {
   fail "[llength $partitions] partition instances"
 }
-foreach instance $partitions {
-  read_spef -path $instance $root/build/fqa_lane_pair/final.spef
+proc read_parasitics {} {
+  read_spef $::root/build/fqa_top/final.spef
+  foreach instance $::partitions {
+    read_spef -path $instance $::root/build/fqa_lane_pair/final.spef
+  }
+}
+read_parasitics
+set ::clock_tree_built 1
+read_sdc $sdc
+read_parasitics
+
+# port reference
+# the SDC takes the mean arrival over every register of the block, where sign-off with
+# the partitions' timing models sees only the top's own
+set offsets {}
+dict for {clock pins} [::clock_arrival::latencies] {
+  set all {}
+  set own {}
+  dict for {pin corners} $pins {
+    set time [lindex [dict values $corners] 0]
+    lappend all $time
+    if {![string match u_pair* [get_full_name $pin]]} {
+      lappend own $time
+    }
+  }
+  if {[llength $own] > 0} {
+    set offset [expr {([tcl::mathop::+ {*}$all] / [llength $all] - [tcl::mathop::+ {*}$own] / [llength $own]) * 1e12}]
+    puts "figure flat_${mode}_${corner}_reference_offset_ps_$clock [format %.1f $offset]"
+  }
 }
 
 # every net must carry parasitics
@@ -117,6 +144,121 @@ if {$mode eq "func"} {
   }
 }
 
+# scan outputs in func mode
+# the func constraints drop setup to scan_out, which holds only while every path to it
+# starts at the last register of its chain. Chains 0 to 31 run through the partitions,
+# 8 to each, and the rest through the top's own registers.
+proc last_registers {table prefix offset} {
+  if {![file exists $table]} {
+    fail "no chain table $table"
+  }
+  set last {}
+  set source [open $table]
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^(\d+) (\d+) (\S+) [+-]$} $line -> chain position flop]} {
+      set chain [expr {$chain + $offset}]
+      if {![dict exists $last $chain] || $position > [lindex [dict get $last $chain] 0]} {
+        dict set last $chain [list $position $prefix[string map {\\ {}} $flop]]
+      }
+    } elseif {$line ne "" && ![regexp {^(#|chain )} $line]} {
+      fail "unparsed line in $table: $line"
+    }
+  }
+  close $source
+  return $last
+}
+set chains_pair $root/build/fqa_lane_pair/scan_chains.txt
+set chains_top $root/build/fqa_top/scan_chains.txt
+if {[info exists ::env(FLAT_CHAINS)]} {
+  lassign $::env(FLAT_CHAINS) chains_pair chains_top
+}
+set scan_out_faults {}
+if {$mode eq "func"} {
+  set last_register {}
+  foreach pair {0 1 2 3} {
+    dict for {chain entry} [last_registers $chains_pair u_pair$pair/ [expr {8 * $pair}]] {
+      dict set last_register $chain [lindex $entry 1]
+    }
+  }
+  dict for {chain entry} [last_registers $chains_top "" 0] {
+    dict set last_register $chain [lindex $entry 1]
+  }
+  set scan_out_ends 0
+  foreach path_end [find_timing_paths -to [get_ports scan_out*] -path_delay min \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    regexp {\[(\d+)\]$} [get_full_name [$path_end pin]] -> chain
+    set pins [lreverse [[$path_end path] pins]]
+    set launch ""
+    foreach pin [lrange $pins 0 end-1] next [lrange $pins 1 end] {
+      if {[$pin instance] ne "NULL" && [$pin instance] eq [$next instance]
+          && [get_name [$pin port]] eq "CLK" && [get_name [$next port]] in {Q QN}} {
+        set launch [string map {\\ {}} [get_full_name [$pin instance]]]
+        break
+      }
+    }
+    incr scan_out_ends
+    if {![dict exists $last_register $chain] || $launch ne [dict get $last_register $chain]} {
+      lappend scan_out_faults "scan_out\[$chain\] from '$launch'"
+    }
+  }
+  set scan_outputs [llength [get_ports scan_out*]]
+  puts "figure flat_${mode}_${corner}_scan_out_paths $scan_out_ends"
+  if {$scan_out_ends < $scan_outputs || [dict size $last_register] != $scan_outputs} {
+    lappend scan_out_faults "$scan_out_ends paths and [dict size $last_register] chains for $scan_outputs scan outputs"
+  }
+}
+
+# functional inputs in shift mode
+# the shift constraints bound them without a hold check, which holds only while every
+# register that they reach takes SI with SE at 1, or has its clock stopped in test mode by
+# a clock gate whose enable and test enable are both held at 0
+proc clock_stopped {clock_pin} {
+  set pin $clock_pin
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output && is_hierarchical == 0"]
+    if {[llength $driver] != 1} {
+      return 0
+    }
+    set cell [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $driver]]]
+    if {[string match */ICG* $cell]} {
+      set inst [get_cells -of_objects $driver]
+      set enable [sta::pin_sim_logic_value [get_pins -of_objects $inst -filter "lib_pin_name == ENA"]]
+      set test [sta::pin_sim_logic_value [get_pins -of_objects $inst -filter "lib_pin_name == SE"]]
+      return [expr {$enable eq "0" && $test eq "0"}]
+    }
+    if {![regexp {/(BUF|INV|CKINV)} $cell]} {
+      return 0
+    }
+    set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "lib_pin_name == A"]
+  }
+  return 0
+}
+set input_faults {}
+if {$mode eq "shift"} {
+  set inputs [get_ports -filter "direction == input" {desc_valid* desc_data* drain_valid drain_queue* s_axi_*}]
+  set ends 0
+  foreach port $inputs {
+    set endpoints [get_fanout -from $port -endpoints_only -flat]
+    if {[llength $endpoints] == 0} {
+      lappend input_faults "[get_full_name $port] reaches no register"
+    }
+    foreach pin $endpoints {
+      incr ends
+      set inst [$pin instance]
+      set se [get_pins -quiet -of_objects $inst -filter "lib_pin_name == SE"]
+      set clock [get_pins -quiet -of_objects $inst -filter "lib_pin_name == CLK"]
+      if {[get_name [$pin port]] eq "D" && $se ne "" && [sta::pin_sim_logic_value $se] eq "1"} {
+        continue
+      }
+      if {$clock ne "" && [clock_stopped $clock]} {
+        continue
+      }
+      lappend input_faults "[get_full_name $port] to [get_full_name $pin]"
+    }
+  }
+  puts "figure flat_${mode}_${corner}_functional_input_endpoints $ends"
+}
+
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
@@ -137,6 +279,12 @@ if {$unannotated > 0} {
 }
 if {[llength $scan_faults] > 0} {
   lappend faults "scan inputs reach [join [lrange $scan_faults 0 4] {, }]"
+}
+if {[llength $scan_out_faults] > 0} {
+  lappend faults "scan outputs [join [lrange $scan_out_faults 0 4] {, }]"
+}
+if {[llength $input_faults] > 0} {
+  lappend faults "[llength $input_faults] functional input endpoints sample in shift: [join [lrange $input_faults 0 4] {, }]"
 }
 if {[llength $faults] > 0} {
   fail [join $faults ", "]

@@ -25,3 +25,7 @@ name = "scan_clk*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+[[goal]]
+figure = "die_area_um2"
+max = 11660                        # outline at 53% utilization: about 116.6 x 99.9 um from the routed cell, tap and SRAM area

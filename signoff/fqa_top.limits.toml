@@ -71,3 +71,7 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_decisions_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 67500                        # 5:1 strip from partitions at 53% utilization: about 584 x 115.6 um

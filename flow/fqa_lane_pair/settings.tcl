@@ -1,10 +1,11 @@
 set sram_masters {fakeregfile_128x64 fakeregfile_64x64}
 
 # floorplan
-# the core is sized for 1.3 times the trial netlist's cell area, since scan, repair and the
-# clock tree add to it, so that cells, taps and macros fill 53% of it
+# the core is sized so that cells, taps and macros fill 53% of it once routed. Route-6
+# routed 3,413.7 um2 of cells and taps from a trial netlist of 2,798.0 um2, so the growth
+# through scan, repair and the clock tree is taken as 1.22.
 set target_utilization 0.53
-set area_growth 1.3
+set area_growth 1.22
 set macro_halo 2.0
 set width_step 0.432
 set site asap7sc7p5t
@@ -79,7 +80,11 @@ set macro_watts {fakeregfile_128x64 2.5e-3 fakeregfile_64x64 1.2e-3}
 set input_activity 0.5
 
 # floorplan check
-set utilization_limits {0.40 0.58}
+# the placed cells grow 1.09 times more on their way to routing (route-6: 3,080.8 um2
+# placed, 3,362.9 um2 routed), so the check projects the placed area to the routed one
+# and holds it to 53% within one point
+set utilization_limits {0.52 0.54}
+set placed_growth 1.09
 set max_supply_layer M6
 set pin_sides {desc_* north * south}
 # outer columns touch the die's west or east edge, centre columns meet at the centre line

@@ -14,6 +14,28 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in;
   wire  [CHAINS-1:0] scan_out;
 
+  // functional inputs, random throughout the shift
+  logic [7:0]        desc_valid;
+  logic [511:0]      desc_data;
+  logic              drain_valid;
+  logic [5:0]        drain_queue;
+  logic              s_axi_awvalid;
+  logic [15:0]       s_axi_awaddr;
+  logic [2:0]        s_axi_awprot;
+  logic              s_axi_wvalid;
+  logic [31:0]       s_axi_wdata;
+  logic [3:0]        s_axi_wstrb;
+  logic              s_axi_bready;
+  logic              s_axi_arvalid;
+  logic [15:0]       s_axi_araddr;
+  logic [2:0]        s_axi_arprot;
+  logic              s_axi_rready;
+  logic              bcast_valid;
+  logic              bcast_kind;
+  logic [5:0]        bcast_queue;
+  logic [15:0]       bcast_value;
+  bit                shifting;
+
   int lengths [CHAINS];
   int phases [CHAINS];
   bit pattern [CHAINS][1024];
@@ -27,31 +49,31 @@ module scan_shift_tb;
       .aclk          (aclk),
       .rst_n         (rst_n),
       .axi_rst_n     (rst_n),
-      .desc_valid    ('0),
+      .desc_valid    (desc_valid),
       .desc_ready    (),
-      .desc_data     ('0),
+      .desc_data     (desc_data),
       .dec_valid     (),
       .dec_data      (),
-      .drain_valid   (1'b0),
+      .drain_valid   (drain_valid),
       .drain_ready   (),
-      .drain_queue   ('0),
-      .s_axi_awvalid (1'b0),
+      .drain_queue   (drain_queue),
+      .s_axi_awvalid (s_axi_awvalid),
       .s_axi_awready (),
-      .s_axi_awaddr  ('0),
-      .s_axi_awprot  ('0),
-      .s_axi_wvalid  (1'b0),
+      .s_axi_awaddr  (s_axi_awaddr),
+      .s_axi_awprot  (s_axi_awprot),
+      .s_axi_wvalid  (s_axi_wvalid),
       .s_axi_wready  (),
-      .s_axi_wdata   ('0),
-      .s_axi_wstrb   ('0),
+      .s_axi_wdata   (s_axi_wdata),
+      .s_axi_wstrb   (s_axi_wstrb),
       .s_axi_bvalid  (),
-      .s_axi_bready  (1'b0),
+      .s_axi_bready  (s_axi_bready),
       .s_axi_bresp   (),
-      .s_axi_arvalid (1'b0),
+      .s_axi_arvalid (s_axi_arvalid),
       .s_axi_arready (),
-      .s_axi_araddr  ('0),
-      .s_axi_arprot  ('0),
+      .s_axi_araddr  (s_axi_araddr),
+      .s_axi_arprot  (s_axi_arprot),
       .s_axi_rvalid  (),
-      .s_axi_rready  (1'b0),
+      .s_axi_rready  (s_axi_rready),
       .s_axi_rdata   (),
       .s_axi_rresp   (),
       .scan_clk      (scan_clk),
@@ -64,16 +86,16 @@ module scan_shift_tb;
     fqa_lane_pair dut (
       .clk         (scan_clk),
       .rst_n       (rst_n),
-      .desc_valid  ('0),
+      .desc_valid  (desc_valid[1:0]),
       .desc_ready  (),
-      .desc_data   ('0),
+      .desc_data   (desc_data[127:0]),
       .dec_valid   (),
       .dec_data    (),
       .full_drop   (),
-      .bcast_valid (1'b0),
-      .bcast_kind  (1'b0),
-      .bcast_queue ('0),
-      .bcast_value ('0),
+      .bcast_valid (bcast_valid),
+      .bcast_kind  (bcast_kind),
+      .bcast_queue (bcast_queue),
+      .bcast_value (bcast_value),
       .test_mode   (test_mode),
       .scan_en     (scan_en),
       .scan_in     (scan_in),
@@ -109,6 +131,46 @@ module scan_shift_tb;
   initial begin
     aclk = 1'b0;
     forever #(PERIOD / 4) aclk = !aclk;
+  end
+
+  // functional inputs
+  // no register may sample them with scan_en at 1, so while the chains shift they take a
+  // new random value every 1.25 ns, off the scan clock's edges
+  task automatic randomize_inputs();
+    desc_valid = $urandom;
+    for (int word = 0; word < 16; word++) begin
+      desc_data[32 * word +: 32] = $urandom;
+    end
+    drain_valid = $urandom;
+    drain_queue = $urandom;
+    s_axi_awvalid = $urandom;
+    s_axi_awaddr = $urandom;
+    s_axi_awprot = $urandom;
+    s_axi_wvalid = $urandom;
+    s_axi_wdata = $urandom;
+    s_axi_wstrb = $urandom;
+    s_axi_bready = $urandom;
+    s_axi_arvalid = $urandom;
+    s_axi_araddr = $urandom;
+    s_axi_arprot = $urandom;
+    s_axi_rready = $urandom;
+    bcast_valid = $urandom;
+    bcast_kind = $urandom;
+    bcast_queue = $urandom;
+    bcast_value = $urandom;
+  endtask
+
+  initial begin
+    {desc_valid, desc_data, drain_valid, drain_queue} = '0;
+    {s_axi_awvalid, s_axi_awaddr, s_axi_awprot, s_axi_wvalid, s_axi_wdata, s_axi_wstrb} = '0;
+    {s_axi_bready, s_axi_arvalid, s_axi_araddr, s_axi_arprot, s_axi_rready} = '0;
+    {bcast_valid, bcast_kind, bcast_queue, bcast_value} = '0;
+    wait (shifting);
+    #0.3;
+    while (shifting) begin
+      randomize_inputs();
+      #(PERIOD / 8);
+    end
   end
 
   // shift
@@ -148,6 +210,7 @@ module scan_shift_tb;
       $finish;
     end
 
+    shifting = 1'b1;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       scan_clk = 1'b1;
       step(2);
@@ -157,6 +220,7 @@ module scan_shift_tb;
       #(PERIOD / 2);
     end
 
+    shifting = 1'b0;
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (errors[chain] != 0 || unknown[chain] != 0) begin
@@ -166,7 +230,7 @@ module scan_shift_tb;
       end
     end
     if (failed == 0) begin
-      $display("PASS %0d chains, %0d bits each checked after their length", CHAINS, EXTRA);
+      $display("PASS %0d chains, %0d bits each checked after their length, functional inputs random", CHAINS, EXTRA);
     end else begin
       $display("FAIL scan shift");
     end
