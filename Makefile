@@ -133,6 +133,20 @@ $(BUILD)/views/$(LEVEL)_%.lib: $(call hashes,$(BUILD)/final.odb flow/views.tcl c
 
 $(BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL).spef: $(BUILD)/views/$(LEVEL)_typical.lib
 
+# the layout, netlist, scan DEF and constraints of the final database, as handed over
+$(BUILD)/views/$(LEVEL).gds: $(BUILD)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(BUILD)/views/$(LEVEL).v: $(BUILD)/final.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(BUILD)/views/$(LEVEL)_scan_chains.def: $(BUILD)/scan_chains.def
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(BUILD)/views/$(LEVEL)_%.sdc: constraints/$(LEVEL)_%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
 ifneq ($(LEVEL),fqa_lane_pair)
 build/fqa_lane_pair/views/%: FORCE
 	$(MAKE) --no-print-directory LEVEL=fqa_lane_pair $@
@@ -155,7 +169,7 @@ route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-views: $(addprefix $(BUILD)/views/$(LEVEL),.lef _slow.lib _typical.lib _fast.lib)
+views: $(addprefix $(BUILD)/views/$(LEVEL),.lef _slow.lib _typical.lib _fast.lib .spef .gds .v _scan_chains.def _func.sdc _shift.sdc)
 
 # checks
 CHECK_DB ?= $(BUILD)/placed.odb
