@@ -9,7 +9,7 @@ HASHES := build/flow_hash
 .NOTINTERMEDIATE:
 .SECONDEXPANSION:
 .PHONY: synth floorplan pdn ir scan global_place place chains cts global_route route eco final gds views ci-flow check-floorplan check-constraints check-cases FORCE \
-	ir-routed scan-shift flat-timing check-routed phase-arrivals scan-chain-table signoff signoff-pair signoff-top
+	ir-routed scan-shift flat-timing check-routed phase-arrivals scan-chain-table boundary-timing signoff signoff-pair signoff-top
 
 # content hashes
 # a stage depends on the hashes of its inputs. A hash file is rewritten only when the
@@ -285,6 +285,15 @@ ir-routed:
 			> build/fqa_top/logs/ir_final_$$mode.log 2>&1 || { tail -20 build/fqa_top/logs/ir_final_$$mode.log; exit 1; }; \
 	done
 	python3 scripts/ir_combined.py build/fqa_lane_pair/reports build/fqa_top/reports
+	@mkdir -p build/fqa_lane_pair/pictures build/fqa_top/pictures
+	@for level in fqa_lane_pair fqa_top; do \
+		for mode in func shift; do \
+			for net in VDD VSS; do \
+				python3 scripts/ir_map.py build/$$level/reports/ir_$${net}_final_$$mode.csv $$net 0.7 \
+					build/$$level/pictures/ir_$${net}_$$mode.png --max-pct 1.5 | sed "s/^/$$level $$mode: /" || exit 1; \
+			done; \
+		done; \
+	done
 
 # project checks of the routed levels, each with the bad input that must fail it
 scan-shift:
@@ -321,6 +330,32 @@ flat-timing:
 		echo "flat timing: passed a chain table without chain 0's last register"; status=1; \
 	else \
 		echo "flat timing: fails as it must without chain 0's last register: $$(grep -h '^FAIL' build/flat_timing/bad_short_chain.log)"; \
+	fi; \
+	exit $$status
+
+# the partitions' boundary paths with their timing views against their netlists, in func
+# mode at SS and FF. Flat timing's figures, with one pin made 10 ps better in the views'
+# place, must fail.
+boundary-timing:
+	@mkdir -p build/fqa_top/reports build/fqa_top/logs build/boundary_bad
+	@status=0; \
+	for view in model flat; do \
+		for corner in slow fast; do \
+			BOUNDARY_VIEW=$$view BOUNDARY_CORNER=$$corner sta -threads $(THREADS) -no_init -exit scripts/boundary_timing.tcl \
+				> build/fqa_top/logs/boundary_$${view}_$$corner.log 2>&1 || status=1; \
+			grep -h "^PASS\|^FAIL" build/fqa_top/logs/boundary_$${view}_$$corner.log || { echo "FAIL boundary $$view $$corner: no verdict"; status=1; }; \
+		done; \
+	done; \
+	python3 scripts/boundary_compare.py build/fqa_top/reports > build/fqa_top/reports/boundary.txt || status=1; \
+	tail -1 build/fqa_top/reports/boundary.txt; \
+	cp build/fqa_top/reports/boundary_flat_*.tsv build/boundary_bad/; \
+	cp build/fqa_top/reports/boundary_flat_fast.tsv build/boundary_bad/boundary_model_fast.tsv; \
+	awk -F '\t' 'BEGIN {OFS = "\t"} $$3 ~ /^-?[0-9]/ && !done {$$3 += 10; done = 1} {print}' build/fqa_top/reports/boundary_flat_slow.tsv \
+		> build/boundary_bad/boundary_model_slow.tsv; \
+	if python3 scripts/boundary_compare.py build/boundary_bad > build/boundary_bad/compare.txt; then \
+		echo "boundary: passed a view 10 ps better than flat timing"; status=1; \
+	else \
+		echo "boundary: fails as it must on a view 10 ps better on one pin"; \
 	fi; \
 	exit $$status
 

@@ -5,7 +5,8 @@ Garganey-FQA design review
 The plan was reviewed before design work by reviewers who had only the requirements
 and the plan, and who worked concrete cases through it. Rows R1 to R12 are the faults
 found then. Rows S1 to S6 are a second set of cases worked through the corrected
-plan, and row S7 was found while the lane was checked against it. Every fix is in the
+plan, and row S7 was found while the lane was checked against it. Rows C1 to C8 were
+found by reading the first routed levels against the specification. Every fix is in the
 specification, and no requirement was eased. "open" marks a covering test or run that
 does not exist yet.
 
@@ -148,7 +149,8 @@ does not exist yet.
      - The tap register and the capture mask are clocked through a gate whose
        enable is !test_mode and whose test enable is tied low, so their clock stops
        while test_mode is 1.
-     - test_control run (tap frozen in test mode), scan shift simulation (open)
+     - test_control run (tap frozen in test mode), scan shift simulation with random
+       AXI writes on the bus throughout the shift
    * - S4
      - The skew between the clk and aclk pins is missing from the sign-off of the
        transfers between the two clocks.
@@ -184,6 +186,66 @@ does not exist yet.
        epoch is 2^13 round advances, so every set is examined within 16,512
        advances, against 2^15.
      - sets run
+   * - C1
+     - The partition was sized for 1.3 times the trial netlist's cell area and
+       routed at 51.0% against 53%, and the utilization checks accepted 0.48 to
+       0.58, which passes a partition a third larger than planned.
+     - medium
+     - The growth is taken from the first routed run (1.22 with taps), the partition
+       is 116.64 um wide, and both checks hold 53% within one point, the placed one
+       with the placed cells projected by their measured growth to routing (1.09).
+     - make check-routed, the CI floorplan check (both fail on route-6 at 0.510)
+   * - C2
+     - In shift the descriptor inputs of partitions 1 to 3 missed hold by up to
+       188 ps against the partition's clock pin, and the AXI inputs by 10.6 ps in
+       flat timing, though no register samples a functional input with scan_en
+       at 1.
+     - medium
+     - The shift constraints bound every functional input at 4 ns without a hold
+       check. The integration notes say how the ports must behave around a capture
+       pulse.
+     - flat timing proof (every register reached takes SI or is stopped), scan
+       shift simulation with random functional inputs
+   * - C3
+     - The func constraints set a 470 ps setup budget at scan_out, which nothing
+       samples in func mode, and flat timing's worst func path ended there.
+     - low
+     - Setup to scan_out is dropped in func mode with its reason.
+     - flat timing proof (every path to scan_out starts at its chain's last
+       register)
+   * - C4
+     - Hierarchical and flat timing took different port references (the top's own
+       registers against every register of the block), about 20 ps apart.
+     - low
+     - Both references stay, because sign-off picks its own, and flat timing prints
+       the offset between them. The partitions' boundary paths are compared between
+       the two in the closure record.
+     - make flat-timing
+   * - C5
+     - Slew at 6 top pins passed in the flow's extraction and failed at sign-off.
+     - medium
+     - Open: the cause is to be found on the routed top.
+     - signoff electrical
+   * - C6
+     - The flow repairs hold in func mode only, so a shift-mode port path gets no
+       repair.
+     - medium
+     - After C2 no shift path is left to the ports' hold. Register-to-register shift
+       paths are repaired, because the flow frees scan_en and test_mode.
+     - signoff slack in shift mode
+   * - C7
+     - The stagger rests on the delay line, and only the tap delays at the capture
+       gates were measured.
+     - medium
+     - The phase arrivals at every partition's registers are measured for every tap
+       at SS, TT and FF.
+     - make phase-arrivals
+   * - C8
+     - Partition hold is +7.7 ps at FF and flat func hold +5.5 ps, which leaves
+       little room.
+     - low
+     - The post-route stage keeps its 12 ps hold margin.
+     - signoff slack, make flat-timing
 
 The same review corrected the S3 loop budget to about 950 ps of logic after OCV and
 uncertainty, and moved the partition's clk and rst_n pins to its south edge, where the
