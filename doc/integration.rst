@@ -155,10 +155,12 @@ Scan ports
 ==========
 
 scan_in and scan_out have N = 32 + TOP_CHAINS bits, 42 with TOP_CHAINS of 10. The
-chain definitions handed over with the block give each chain's flops in order. A
-chain's scan_out repeats its scan_in after as many shift cycles as the chain has
-flops. Because every chain stays on one phase from port to port, the block has no
-lockup latch, and the tester times each chain's ports against that phase.
+chain definitions handed over with the block give each chain's flops in order, and
+the page Garganey-FQA scan chains lists every chain with its phase, its first and
+last register and its inversions. A chain's scan_out repeats its scan_in after as
+many shift cycles as the chain has flops. Because every chain stays on one phase from
+port to port, the block has no lockup latch, and the tester times each chain's ports
+against that phase.
 
 The phase's reference is its mean arrival at the registers that it clocks. In the
 top's own sign-off the partitions are timing models and their registers are out of
@@ -215,27 +217,41 @@ is given for it.
 Hand-off views
 ==============
 
-Each level, fqa_lane_pair and fqa_top, is handed over with the views below. Their
-file names follow the Makefile.
+Each level, fqa_lane_pair and fqa_top, is handed over with the views below, which
+make views writes to build/LEVEL/views/ from the level's final database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 25 30 45
 
    * - view
+     - file
      - contents
    * - GDS
+     - LEVEL.gds
      - layout of the level, partitions included at the top
    * - LEF
+     - LEVEL.lef
      - abstract with pins and blockages, supply pins on the top grid layer
    * - Liberty
-     - timing model at the slow, typical and fast corners, each written in a session
-       with one corner
+     - LEVEL_slow.lib, LEVEL_typical.lib, LEVEL_fast.lib
+     - timing model at SS, TT and FF, each written in a session with one corner and
+       from the func constraints without their driving cells
    * - netlist
+     - LEVEL.v
      - gate-level Verilog after routing, with scan inserted
    * - SPEF
-     - extracted parasitics of the routed level
+     - LEVEL.spef
+     - extracted parasitics of the routed level. The kit has one set of extraction
+       rules, so one file serves every corner
    * - SDC
-     - constraints for func and shift modes
+     - LEVEL_func.sdc, LEVEL_shift.sdc
+     - the constraints that sign-off read for each mode
+   * - scan DEF
+     - LEVEL_scan_chains.def
+     - the level's chains in DEF SCANCHAINS form
    * - scan chains
-     - chain definitions with their scan ports and lengths
+     - fqa_top_scan_chains.tsv (top only)
+     - every chain of the block with its ports, length, phase, first and last
+       register and inversions, written by make scan-chain-table, which also writes
+       the table in the scan chain page of these notes
