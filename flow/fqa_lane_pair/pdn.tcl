@@ -13,13 +13,30 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# a strap pair is centred on the partition's centre line, so that lane 1's grid is the
-# mirror image of lane 0's. With the pairs offset by 0.3 um, lane 1's centre column cut
-# the strap beside it and left 5.2 um of rail fed from one end (0.70% of drop on route-5).
+# M5 strap pairs
+# a pair stands just inside the halo of each outer SRAM column, and the pitch is cut
+# down from strap_pitch so that the pairs reach the other outer column exactly. Both
+# ends of every lane's rows are then fed, and lane 1's grid mirrors lane 0's. Route-7,
+# with pairs at a plain pitch centred on the centre line, left 4.8 um of rail beside
+# each outer column fed from one end and missed IR (0.94% at a clock buffer there).
 set block [ord::get_db_block]
-set half_width [expr {[[$block getCoreArea] dx] / 2.0 / [$block getDbUnitsPerMicron]}]
-set strap_offset [expr {fmod($half_width, $strap_pitch) - (0.12 + 0.072) / 2}]
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set pair_width [expr {2 * 0.12 + 0.072}]
+set outer_edge [$core xMin]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box xMin] == [$core xMin]} {
+    set outer_edge [expr {max($outer_edge, [$box xMax])}]
+  }
+}
+set strap_offset [expr {double($outer_edge - [$core xMin]) / $dbu + $macro_halo + 0.1}]
+set span [expr {double([$core dx]) / $dbu - 2 * $strap_offset - $pair_width}]
+set pairs [expr {int(ceil($span / $strap_pitch))}]
+set core_pitch [expr {floor($span / $pairs * $dbu) / $dbu}]
+puts "figure m5_strap_offset_um [format %.3f $strap_offset]"
+puts "figure m5_strap_pitch_um [format %.3f $core_pitch]"
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
