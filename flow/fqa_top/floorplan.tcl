@@ -94,7 +94,9 @@ foreach name $counters {
 
 # pins above and below each lane
 # every descriptor and decision pin stands right over its partition pin on M5, so the top
-# connects them with a straight wire.
+# connects them with a straight wire. The pins stay FIRM: placed with -placed_status,
+# place_pins below moved 39 of them, those whose nets also reach the top's own logic,
+# to the middle of the die.
 set layer [[ord::get_db_tech] findLayer $pin_layer_vertical]
 set pin_width [um [$layer getWidth]]
 foreach port {desc_valid desc_ready desc_data dec_valid dec_data} {
@@ -109,7 +111,7 @@ foreach port {desc_valid desc_ready desc_data dec_valid dec_data} {
     set box [$iterm getBBox]
     set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
     place_pin -pin_name [$bterm getName] -layer $pin_layer_vertical -location [list $x $edge] \
-      -pin_size [list $pin_width [expr {2 * $pin_width}]] -force_to_die_boundary -placed_status
+      -pin_size [list $pin_width [expr {2 * $pin_width}]] -force_to_die_boundary
   }
 }
 
