@@ -9,7 +9,7 @@ HASHES := build/flow_hash
 .NOTINTERMEDIATE:
 .SECONDEXPANSION:
 .PHONY: synth floorplan pdn ir scan global_place place chains cts global_route route eco final gds views ci-flow check-floorplan check-constraints check-cases FORCE \
-	ir-routed scan-shift flat-timing check-routed phase-arrivals scan-chain-table boundary-timing signoff signoff-pair signoff-top
+	ir-routed scan-shift flat-timing check-routed phase-arrivals scan-chain-table boundary-timing check-pins signoff signoff-pair signoff-top
 
 # content hashes
 # a stage depends on the hashes of its inputs. A hash file is rewritten only when the
@@ -358,6 +358,19 @@ boundary-timing:
 		echo "boundary: fails as it must on a view 10 ps better on one pin"; \
 	fi; \
 	exit $$status
+
+# the top's abstract against the pin plan, with the partitions where its DEF puts them,
+# and a pin map picture; the abstract with a descriptor pin on the south edge must fail
+check-pins: build/fqa_top/views/fqa_top.lef build/fqa_top/final.def build/fqa_lane_pair/views/fqa_lane_pair.lef
+	@mkdir -p build/fqa_top/pictures
+	@width=$$(awk '/^ *SIZE/ {print $$2; exit}' build/fqa_lane_pair/views/fqa_lane_pair.lef); \
+	units=$$(awk '/^UNITS DISTANCE MICRONS/ {print $$4; exit}' build/fqa_top/final.def); \
+	ranges=$$(awk -v width=$$width -v units=$$units '/^ *- u_pair[0-9] fqa_lane_pair/ {x = $$7 / units; printf "%.3f:%.3f ", x, x + width}' build/fqa_top/final.def); \
+	python3 scripts/pin_map.py build/fqa_top/views/fqa_top.lef --partitions $$ranges --png build/fqa_top/pictures/pins.png || exit 1; \
+	if python3 scripts/pin_map.py tests/cases/pin_map/desc_on_south.lef --partitions $$ranges > /dev/null 2>&1; then \
+		echo "pin map: passed tests/cases/pin_map/desc_on_south.lef"; exit 1; \
+	fi; \
+	echo "pin map: fails as it must on tests/cases/pin_map/desc_on_south.lef"
 
 # arrival of each scan clock phase at its registers, for every tap, at each corner
 phase-arrivals:
