@@ -14,59 +14,43 @@ define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # M5 strap pairs
-# a pair stands just inside the halo of each outer SRAM column, and the pitch is cut
-# down from strap_pitch so that the pairs reach the other outer column exactly. Both
-# ends of every lane's rows are then fed, and lane 1's grid mirrors lane 0's. Route-7,
-# with pairs at a plain pitch centred on the centre line, left 4.8 um of rail beside
-# each outer column fed from one end and missed IR (0.94% at a clock buffer there).
-# pdngen also cuts a strap that comes within a few tracks of a halo beside the macro,
-# as route-8's VSS strap 0.02 um from the centre column's halo was (0.85%), so the
-# first pair moves inward until every pair keeps strap_clearance from each halo edge.
+# each stretch of rows between SRAM halos gets its own pairs, the first and last
+# strap_clearance inside its ends and the pitch cut down from strap_pitch to fit, so
+# that both ends of every rail are fed. Route-7, with one plain pitch centred on the
+# centre line, left 4.8 um of rail beside each outer column fed from one end (0.94% at
+# a clock buffer there). With one pitch cut to fit between the outer columns, route-8
+# put lane 1's inner VSS strap 0.02 um from the centre column's halo, where pdngen cut
+# it over the column's height (0.85%).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
-set core_width [expr {double([$core dx]) / $dbu}]
 set pair_width [expr {2 * 0.12 + 0.072}]
-set outer_edge $core_left
-set halo_edges {}
+set core_right [expr {double([$core xMax]) / $dbu}]
+set edges [list $core_left $core_right]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend halo_edges [expr {double([$box xMin]) / $dbu - $macro_halo}] [expr {double([$box xMax]) / $dbu + $macro_halo}]
-  if {[$box xMin] == [$core xMin]} {
-    set outer_edge [expr {max($outer_edge, double([$box xMax]) / $dbu)}]
-  }
-}
-set strap_offset ""
-for {set step 0} {$step < 40} {incr step} {
-  set offset [expr {$outer_edge - $core_left + $macro_halo + $strap_clearance + 0.048 * $step}]
-  set span [expr {$core_width - 2 * $offset - $pair_width}]
-  set pairs [expr {int(ceil($span / $strap_pitch))}]
-  set pitch [expr {floor($span / $pairs * $dbu) / $dbu}]
-  set clear 1
-  for {set pair 0} {$pair <= $pairs} {incr pair} {
-    set left [expr {$core_left + $offset + $pair * $pitch}]
-    foreach edge $halo_edges {
-      if {$edge > $left - $strap_clearance && $edge < $left + $pair_width + $strap_clearance} {
-        set clear 0
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    foreach edge [list [expr {double([$box xMin]) / $dbu - $macro_halo}] [expr {double([$box xMax]) / $dbu + $macro_halo}]] {
+      if {$edge > $core_left && $edge < $core_right} {
+        lappend edges $edge
       }
     }
   }
-  if {$clear} {
-    set strap_offset $offset
-    set core_pitch $pitch
-    break
+}
+set edges [lsort -real -unique $edges]
+foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+  set span [expr {$right - $left - 2 * $strap_clearance - $pair_width}]
+  if {$span < 0} {
+    continue
   }
+  set pairs [expr {max(1, int(ceil($span / $strap_pitch)))}]
+  set pitch [expr {floor($span / $pairs * $dbu) / $dbu}]
+  set offset [expr {$left - $core_left + $strap_clearance}]
+  puts "figure m5_straps [format "%.3f %.3f" $left $right] pairs [expr {$pairs + 1}] pitch [format %.3f $pitch]"
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset $offset \
+    -number_of_straps [expr {$pairs + 1}]
 }
-if {$strap_offset eq ""} {
-  error "no M5 strap offset keeps $strap_clearance um from every halo edge"
-}
-puts "figure m5_strap_offset_um [format %.3f $strap_offset]"
-puts "figure m5_strap_pitch_um [format %.3f $core_pitch]"
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -26,7 +26,7 @@ set pin_layer_horizontal M4
 
 # power grid
 set strap_pitch 5.4
-# the least distance between a core M5 strap and a halo edge, which pdngen keeps intact
+# the distance from a halo edge or the core edge to the nearest core M5 strap
 set strap_clearance 0.3
 # the SRAMs draw most of the current, so their own M5 straps are five times as dense
 set sram_strap_pitch 1.08
