@@ -15,10 +15,10 @@ directly above and below its own logic. The drain report pins are on the south e
 below the top's west region, and clk enters in the middle of the south edge. aclk,
 the resets, the AXI ports and the test ports are on the west edge.
 
-The lanes are numbered from west to east. The x ranges below follow from the
-planned sizes (west region about 100 um, partitions about 108 um, channels 10 um) and
-move when the partition width is set again from the first routed run. The LEF view
-gives the exact pin positions.
+The lanes are numbered from west to east. The x ranges below are the halves of the
+partitions as placed (west region 82.944 um, partitions 116.64 um, channels 8.64 um).
+The LEF view gives the exact pin positions, and make check-pins holds them to this
+plan and draws the pin map below.
 
 .. list-table::
    :header-rows: 1
@@ -27,59 +27,64 @@ gives the exact pin positions.
    * - lane
      - partition
      - half
-     - x, about (um)
+     - x (um)
      - desc_data bits
      - dec_data bits
    * - 0
      - u_pair0
      - west
-     - 100 to 154
+     - 91.58 to 149.90
      - [63:0]
      - [45:0]
    * - 1
      - u_pair0
      - east
-     - 154 to 208
+     - 149.90 to 208.22
      - [127:64]
      - [91:46]
    * - 2
      - u_pair1
      - west
-     - 218 to 272
+     - 216.86 to 275.18
      - [191:128]
      - [137:92]
    * - 3
      - u_pair1
      - east
-     - 272 to 326
+     - 275.18 to 333.50
      - [255:192]
      - [183:138]
    * - 4
      - u_pair2
      - west
-     - 336 to 390
+     - 342.14 to 400.46
      - [319:256]
      - [229:184]
    * - 5
      - u_pair2
      - east
-     - 390 to 444
+     - 400.46 to 458.78
      - [383:320]
      - [275:230]
    * - 6
      - u_pair3
      - west
-     - 454 to 508
+     - 467.42 to 525.74
      - [447:384]
      - [321:276]
    * - 7
      - u_pair3
      - east
-     - 508 to 562
+     - 525.74 to 584.06
      - [511:448]
      - [367:322]
 
 desc_valid[i], desc_ready[i] and dec_valid[i] sit with the data of lane i.
+
+.. figure:: ../runs/pictures/fqa_top_pins.png
+
+   Pins of fqa_top, north up: descriptors blue, decisions orange, drain reports green,
+   clocks and resets red, AXI purple, scan and test brown. The partitions are grey.
 
 Clocks
 ======

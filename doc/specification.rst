@@ -746,7 +746,7 @@ change of the captured phase needs test_mode low and a new TEST_CONTROL write.
 Floorplan
 =========
 
-The die is a strip of 601.3 x 115.6 um (5.2:1, planned at about 560 x 112 um)
+The die is a strip of 584.1 x 115.6 um (5.05:1, planned at about 560 x 112 um)
 between the ingress crossbar to the north and the queue manager to the south. From
 west to east it holds the top's west region (82.9 um), then partitions 0 to 3, each
 with a channel of 8.64 um on its west side. A south channel about 10 um tall runs from the west region under the four
@@ -801,13 +801,22 @@ Power grid
      - grid
      - drop at 1x load
    * - fqa_lane_pair
-     - M1 rails, M5 vertical and M6 horizontal straps. The M6 straps are the
+     - M1 and M2 rails, M5 vertical and M6 horizontal straps. The M6 straps are the
        partition's supply pins
      - 0.6%
    * - fqa_top
      - the same lower grid in the west region and the channels, M7 straps over the
        die, M8 and M9 meshes fed from bumps
      - 1.8%
+
+In a partition the M5 straps stand in pairs (VDD and VSS, 0.12 um wide, 0.072 um
+apart). Each stretch of rows between two SRAM halos, or between a halo and the core's
+edge, has its own pairs, the first and last 0.3 um inside its ends and the rest at a
+pitch cut down from 5.4 um to fit (5.241 um across each lane's logic). Every rail is
+therefore fed at both ends. Rails fed from one end beside an SRAM column, where the
+clock buffers of the SRAMs stand, drew 0.94% on the first routed layout at 116.64 um,
+and a strap that comes within a few hundredths of a micron of a halo is cut by the
+grid generator over the whole column.
 
 The requirement is a static drop within 3% per rail at 1.25 times the heavier load.
 The drop is linear in the load, so the limit at the measured load is
@@ -965,11 +974,17 @@ with the west region W_west of about 100 um and channels c of at most 10 um,
 100 + 4 x 108 + 3 x 10 = 562 um, that is about 560 um and 5:1 against the 112 um
 height.
 
-As built, the trial netlist made the partition 120.96 um wide (W_p), and its routed
-utilization came to 51.0%, near the 53% it was sized for. The west region is
-82.944 um and each partition has a channel of 8.64 um on its west side, so the die is
-82.944 + 4 x (8.64 + 120.96) = 601.344 um long and 115.56 um tall, 69,491 um2 and
-5.2:1.
+The first routed partition, at 120.96 um wide, came to 51.0%, because its cells and
+taps grew 1.22 times from the trial netlist (2,798 to 3,414 um2) and not 1.3 times.
+The width is therefore set with 1.22 in place of 1.3 and A_tap left in the growth:
+
+  W_p = (1.22 A_trial + A_macro) / (0.53 H_p) = 116.38 um
+
+rounded up to the 0.432 um grid, 116.64 um (11,652 um2 with H_p = 99.90 um). The
+routed partition at that width comes to 53.2%. The west region stays at its SRAM
+columns' minimum of 82.944 um, and each partition has a channel of 8.64 um on its west
+side, so the die is 82.944 + 4 x (8.64 + 116.64) = 584.064 um long and 115.56 um tall,
+67,494 um2 and 5.05:1.
 
 South channel
 -------------
