@@ -5,7 +5,7 @@ Garganey-FQA design review
 The plan was reviewed before design work by reviewers who had only the requirements
 and the plan, and who worked concrete cases through it. Rows R1 to R12 are the faults
 found then. Rows S1 to S6 are a second set of cases worked through the corrected
-plan, and row S7 was found while the lane was checked against it. Rows C1 to C8 were
+plan, and row S7 was found while the lane was checked against it. Rows C1 to C9 were
 found by reading the first routed levels against the specification. Every fix is in the
 specification, and no requirement was eased. "open" marks a covering test or run that
 does not exist yet.
@@ -194,7 +194,8 @@ does not exist yet.
      - The growth is taken from the first routed run (1.22 with taps), the partition
        is 116.64 um wide, and both checks hold 53% within one point, the placed one
        with the placed cells projected by their measured growth to routing (1.09).
-     - make check-routed, the CI floorplan check (both fail on route-6 at 0.510)
+     - make check-routed, the CI floorplan check (both fail on route-6 at 0.510, and
+       pass on route-7 to route-9 at 0.531 placed and 0.532 routed)
    * - C2
      - In shift the descriptor inputs of partitions 1 to 3 missed hold by up to
        188 ps against the partition's clock pin, and the AXI inputs by 10.6 ps in
@@ -204,15 +205,15 @@ does not exist yet.
      - The shift constraints bound every functional input at 4 ns without a hold
        check. The integration notes say how the ports must behave around a capture
        pulse.
-     - flat timing proof (every register reached takes SI or is stopped), scan
-       shift simulation with random functional inputs
+     - flat timing proof (every register reached takes SI or is stopped; open: no
+       routed top yet), scan shift simulation with random functional inputs
    * - C3
      - The func constraints set a 470 ps setup budget at scan_out, which nothing
        samples in func mode, and flat timing's worst func path ended there.
      - low
      - Setup to scan_out is dropped in func mode with its reason.
      - flat timing proof (every path to scan_out starts at its chain's last
-       register)
+       register; open: no routed top yet)
    * - C4
      - Hierarchical and flat timing took different port references (the top's own
        registers against every register of the block), about 20 ps apart.
@@ -220,32 +221,40 @@ does not exist yet.
      - Both references stay, because sign-off picks its own, and flat timing prints
        the offset between them. The partitions' boundary paths are compared between
        the two in the closure record.
-     - make flat-timing
+     - make flat-timing, make boundary-timing (open: no routed top yet)
    * - C5
      - Slew at 6 top pins passed in the flow's extraction and failed at sign-off.
      - medium
-     - Open: the cause is to be found on the routed top.
-     - signoff electrical
+     - Open: sign-off's extraction script sets the same cut resistances and rules as
+       the flow's, so the cause is to be found on the routed top.
+     - signoff electrical (open)
    * - C6
      - The flow repairs hold in func mode only, so a shift-mode port path gets no
        repair.
      - medium
      - After C2 no shift path is left to the ports' hold. Register-to-register shift
        paths are repaired, because the flow frees scan_en and test_mode.
-     - signoff slack in shift mode
+     - signoff slack in shift mode (open: no routed top yet)
    * - C7
      - The stagger rests on the delay line, and only the tap delays at the capture
        gates were measured.
      - medium
      - The phase arrivals at every partition's registers are measured for every tap
        at SS, TT and FF.
-     - make phase-arrivals
+     - make phase-arrivals (open: no routed top yet)
    * - C8
      - Partition hold is +7.7 ps at FF and flat func hold +5.5 ps, which leaves
        little room.
      - low
      - The post-route stage keeps its 12 ps hold margin.
      - signoff slack, make flat-timing
+   * - C9
+     - 39 lane pins (desc_ready[2:0], dec_valid[7:4] and some dec_data bits of lanes
+       4 to 7) stood near the middle of the die, far from their lanes, because the
+       port placer moved pins that the floorplan had placed but not fixed.
+     - medium
+     - The lane pins are placed FIRM over their partition pins.
+     - make check-pins (the top's abstract against the pin plan)
 
 The same review corrected the S3 loop budget to about 950 ps of logic after OCV and
 uncertainty, and moved the partition's clk and rst_n pins to its south edge, where the

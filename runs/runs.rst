@@ -212,3 +212,73 @@ that the run did not reach the stage that gives the figure.
      - 0 (router)
      - not recorded
      - `rebuild, partition setup and the IR load <2026-12-22-rebuild-and-ir.rst>`__
+   * - route-7
+     - fqa_lane_pair
+     - resized to 116.64 um; detailed route, post-route ECO, fill, GDS, views
+     - +13.5
+     - 0
+     - +9.5 at FF
+     - 0
+     - 0 (router)
+     - 3,402.9
+     - `partition resize and grid <2026-12-22-partition-resize.rst>`__
+   * - signoff-7
+     - fqa_lane_pair
+     - whole sign-off run on route-7, SIGNOFF FAIL (ir 0.941% / 0.815%)
+     - +13.6
+     - 0
+     - +9.1 at FF
+     - 0
+     - 0
+     - 3,402.9
+     - `partition resize and grid <2026-12-22-partition-resize.rst>`__
+   * - route-8
+     - fqa_lane_pair
+     - M5 pitch cut to fit between the outer columns; to GDS and views
+     - +9.1
+     - 0
+     - +7.4 at FF
+     - 0
+     - 0 (router)
+     - 3,403.9
+     - `partition resize and grid <2026-12-22-partition-resize.rst>`__
+   * - signoff-8
+     - fqa_lane_pair
+     - whole sign-off run on route-8 in a second checkout, SIGNOFF FAIL (ir VSS 0.853%)
+     - +9.1
+     - 0
+     - +7.4 at FF
+     - 0
+     - 0
+     - 3,403.9
+     - `partition resize and grid <2026-12-22-partition-resize.rst>`__
+   * - route-9
+     - fqa_lane_pair
+     - M5 pairs for each stretch of rows between halos; to GDS and views
+     - ROUTE9_WNS
+     - 0
+     - ROUTE9_HOLD
+     - 0
+     - 0 (router)
+     - ROUTE9_AREA
+     - `partition resize and grid <2026-12-22-partition-resize.rst>`__
+   * - signoff-9
+     - fqa_lane_pair
+     - whole sign-off run on route-9
+     - ROUTE9_SWNS
+     - 0
+     - ROUTE9_SHOLD
+     - 0
+     - 0
+     - ROUTE9_AREA
+     - `partition resize and grid <2026-12-22-partition-resize.rst>`__
+   * - route-7
+     - fqa_top
+     - on route-7's views with the fixed pin placement; stopped in the fast-corner hold repair after the tree
+     - +68.3 (placement parasitics)
+     - 0
+     - -29.1 at FF before repair
+     - not routed
+     - not routed
+     - not recorded
+     - `top constraints, pins and route-7 <2026-12-22-top-constraints-and-pins.rst>`__
