@@ -89,32 +89,44 @@ logic). Every rail is then fed at both ends, and no strap comes near a halo.
      - 0.510
      - 0.532
      - 0.532
-     - ROUTE9_UTIL
+     - 0.532
    * - setup at SS / hold at FF, sign-off (ps)
      - +10.2 / +7.7
      - +13.6 / +9.1
      - +9.1 / +7.4
-     - ROUTE9_SLACK
+     - +9.5 / +6.7
    * - IR drop VDD / VSS, sign-off (%)
      - 0.309 / 0.269
      - 0.941 / 0.815
      - 0.320 / 0.853
-     - ROUTE9_IR
+     - 0.309 / 0.257
    * - power (mW)
      - 29.41
      - 29.41
      - 29.42
-     - ROUTE9_POWER
+     - 29.41
    * - cell area (um2)
      - 3,362.9
      - 3,402.9
      - 3,403.9
-     - ROUTE9_AREA
+     - 3,399.7
    * - sign-off verdict
      - slack and ir alone
      - FAIL (ir), 27 passed
      - FAIL (ir), 27 passed
-     - ROUTE9_VERDICT
+     - SIGNOFF PASS, 28 passed
 
 Route-8 was built and signed in a second checkout, so its lock check had nothing to
-compare. Hold at FF on route-8 (+7.4 ps) came out 0.3 ps under route-6's.
+compare. Route-9 was built in a second checkout and signed in the main one
+(``signoff run signoff/fqa_lane_pair.toml --record -j 14``):
+
+::
+
+   PASS  ir           2 of 2 items passed, 696 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS fqa_lane_pair: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Hold at FF at sign-off is +6.7 ps, 1.0 ps under route-6's +7.7 ps, while the
+post-route stage read +9.4 ps with its 12 ps margin, so the margin did not hold the
+figure at its earlier value. The scan shift simulation with random functional inputs
+passes on route-9's netlist.

@@ -255,22 +255,22 @@ that the run did not reach the stage that gives the figure.
    * - route-9
      - fqa_lane_pair
      - M5 pairs for each stretch of rows between halos; to GDS and views
-     - ROUTE9_WNS
+     - +9.5
      - 0
-     - ROUTE9_HOLD
+     - +9.4 at FF
      - 0
      - 0 (router)
-     - ROUTE9_AREA
+     - 3,399.7
      - `partition resize and grid <2026-12-22-partition-resize.rst>`__
    * - signoff-9
      - fqa_lane_pair
      - whole sign-off run on route-9
-     - ROUTE9_SWNS
+     - +9.5
      - 0
-     - ROUTE9_SHOLD
+     - +6.7 at FF
      - 0
      - 0
-     - ROUTE9_AREA
+     - 3,399.7
      - `partition resize and grid <2026-12-22-partition-resize.rst>`__
    * - route-7
      - fqa_top

@@ -11,54 +11,49 @@ counters, an AXI4-Lite register file and clock, reset and scan control. The bloc
 
 ![fqa_top routed](runs/pictures/fqa_top_routed.png)
 
-The design is **not signed off**. The partition's route-5 ended SIGNOFF OPEN with IR
-drop alone open (0.70% and 0.77% against its 0.6% share). The cause was its grid, not
-the command: the rows beside lane 1's centre SRAM column were fed from one end. With
-the M5 straps centred on the partition's centre line, route-6 reads 0.31% and 0.27%
-at sign-off. Route-6's post-route stage first repaired hold alone and left setup at
--5.5 ps. Run again with setup repaired to its margin, it gave setup +10.2 ps at SS
-and hold +7.7 ps at FF at sign-off (slack check alone). Route-6 has no whole sign-off
-run yet. The top's
-latest whole sign-off run (signoff-4, on route-4, built on the partition's route-2) ends SIGNOFF FAIL with 24 checks passed. Its grid and
-ir failures came from pending rows that the run itself made stale, so that layout
-stands open on slew at 6 pins, the shift hold of the ports of partitions 1 to 3, which
-the command cannot judge (a 'tool:' row, with flat timing standing in), and levels.
-The top has to be built again on route-6's views
-([record](runs/2026-12-22-rebuild-and-ir.rst)).
+The design is **not signed off**. The partition was resized to 53% utilization
+(116.64 x 99.90 um) from the growth that its first routed run measured. Its route-9,
+with M5 strap pairs laid out for each stretch of rows between SRAM halos, ends SIGNOFF PASS (signoff-9: setup +9.5 ps at SS, hold +6.7 ps at FF, IR 0.31% / 0.26% against 0.6%, 11,652 um2).
+The top has not been routed on the resized partition: its route-7 was stopped in the
+clock tree's fast-corner hold repair, which did not finish its first iteration in an
+hour ([record](runs/2026-12-22-top-constraints-and-pins.rst)). The top's latest whole
+sign-off run (signoff-4, on route-4, built on the 120.96 um partition) ended SIGNOFF
+FAIL, and its shift hold miss there came from the constraints, which are now fixed.
 
 The RTL is frozen at commit 23f2f41 (see below). The figures below come from the
-runs named in [runs/runs.rst](runs/runs.rst): the partition's route-5 and signoff-5 on
-commit 5a26442 and its route-6 on commits 1b2aded and 9640e93, the top's route-4 and
-signoff-4 on commit 0439e17, and the testbench figures on commit 195ac95.
+runs named in [runs/runs.rst](runs/runs.rst): the partition's route-9 and signoff-9 on
+commit 18c1df1, the top's route-4 and signoff-4 on commit 0439e17, and the testbench
+figures on commit 195ac95.
 
 ## Targets and results
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| clock | 1.176 ns at SS, 35 ps setup and 10 ps hold uncertainty, 5% OCV | partition: setup +7.2 ps at SS, hold +8.9 ps at FF (signoff-5, func and shift); route-6: setup +10.2 ps at SS, hold +7.7 ps at FF (sign-off slack check); top: setup +19.7 ps at SS, func hold +8.8 ps at FF, shift hold -188 ps at SS on the ports of partitions 1 to 3 (sign-off) | signoff-5, route-6, signoff-4 | partition met; top open |
+| clock | 1.176 ns at SS, 35 ps setup and 10 ps hold uncertainty, 5% OCV | partition: setup +9.5 ps at SS, hold +6.7 ps at FF, func and shift; top: setup +19.7 ps at SS, func hold +8.8 ps at FF, shift hold -188 ps at SS at the descriptor inputs of partitions 1 to 3 under the earlier constraints | signoff-9; signoff-4 (top) | partition met; top open |
 | throughput | 1 decision per cycle per lane | 1.0000 (lowest lane, workload run) | testbench, workload | met on RTL |
 | admission latency | at most 7 cycles | 6 cycles (decision at the port from edge a+5) | testbench, every run | met on RTL |
 | round broadcast | all eight copies within 5 cycles | written at edge 5 after the report's acceptance | testbench, drain run | met on RTL |
-| cells | about 98,000 (21,000 a partition, 14,000 top) | 104,848 synthesized (19,489 a partition, 26,894 top); placed 22,242 a partition (route-2) and 30,950 top (route-4), 119,918 in all | synthesis, routed databases | recorded |
+| cells | about 98,000 (21,000 a partition, 14,000 top) | 104,848 synthesized (19,489 a partition, 26,894 top); placed 22,410 a partition (route-9) and 30,950 top (route-4) | synthesis, routed databases | recorded |
 | SRAM macros | 48 | 48 (WAYS 4) | synthesis | met |
-| SLVT share | at most 25% of cells | 10.6% (partition, route-2), 8.8% (top, route-4), routed | make check-routed | met |
-| partition utilization | 53% | 51.0% routed | make check-routed, signoff-2 | met within 0.48 to 0.58 |
-| channels | at most 10 um | 8.64 um | make check-routed | met |
-| outline | 5:1 strip | 601.344 x 115.56 um (5.2:1), 69,491 um2 | floorplan | see the specification, section Sizes and margins |
-| routing layers | partitions M1-M6, top M1-M7, M8-M9 grid only | both levels routed within their layers, 0 router violations; sign-off routing check passes at both levels | route runs, signoff | met |
-| static IR drop | 3% at 1.25 times the heavier load | sign-off at 1x, func workload: partition 0.31% / 0.27% against 0.6% (route-6; 0.70% / 0.77% on route-5), top 0.94% / 0.91% against 1.8% (route-4, with the partitions at their earlier 76.5 mW); shift in the project's model: partition 0.09%, top 0.14% / 0.17%; the combined figure at 1.25 times the heavier load is not yet read with the workload load (3.11% / 3.39% on route-4 with an input activity of 0.5) | signoff-5, route-6, signoff-4, make ir-routed on route-4 | partition met; combined open |
-| port budgets | 530 ps, 590 ps, 470 ps, 1,100 ps, 4 ns | in the SDC; sign-off sdc check passes at both levels | signoff | passes |
-| hold, lockup latches, hold buffers, chain balance | both modes and corners, under 8%, within 10% | partition hold +8.7 ps at FF in both modes; no chain crosses a phase, so no lockup latch; hold buffers 4.7% (partition), 4.6% (top, route-4); 42 chains of 454 to 456 flops, 0.4% off the mean | signoff-2, make check-routed on route-2 and route-4 | top shift hold open |
-| scan shift | every chain shifts | all 8 partition chains and all 42 block chains shift a random pattern with the staggered phases; a broken chain fails | make scan-shift | met |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.6% branches; top draw 29 of 30 and 20 of 20, partition draw 28 of 30 and 20 of 20, survivors listed in [runs](runs/2026-12-21-mutants.rst) | make ci, signoff | met |
+| SLVT share | at most 25% of cells | 10.6% (partition, route-9), 8.8% (top, route-4), routed | make check-routed | met |
+| partition utilization | 53% | 0.532 routed, 0.531 placed (projected) | make check-routed, CI floorplan check | met within one point |
+| channels | at most 10 um | 8.64 um | floorplan | met |
+| outline | 5:1 strip; at most 11,660 um2 (partition) and 67,500 um2 (top) | partition 116.64 x 99.90 um, 11,652 um2; top floorplan 584.064 x 115.56 um (5.05:1), 67,494 um2 | signoff-9; top floorplan of route-7 | partition met; top not signed |
+| routing layers | partitions M1-M6, top M1-M7, M8-M9 grid only | partition within M2-M6, 0 router violations (signoff-9); top within its layers on route-4 | signoff | partition met |
+| static IR drop | 3% at 1.25 times the heavier load | partition at 1x, func workload: 0.31% (VDD) / 0.26% (VSS) against its 0.6% share; top 0.94% / 0.91% against 1.8% on route-4; combined figure not read with the workload load | signoff-9, signoff-4 | partition met; combined open |
+| port budgets | 530 ps, 590 ps, 470 ps, 1,100 ps, 4 ns | in the SDC; sign-off sdc check passes (partition signoff-9, top early run on this commit) | signoff | passes |
+| hold, lockup latches, hold buffers, chain balance | both modes and corners, under 8%, within 10% | partition hold +6.7 ps at FF in both modes; no chain crosses a phase, so no lockup latch; hold buffers 4.8% (partition, route-9), 4.6% (top, route-4); partition chains of 454 to 455 flops, 0.2% off the mean | signoff-9, make check-routed | partition met; top open |
+| scan shift | every chain shifts | the partition's 8 chains shift a random pattern with random functional inputs (route-8 netlist); the block's 42 chains last shifted on route-4 | make scan-shift | partition met; top not run |
+| pins | descriptors north over their lanes, decisions and drain south, clk south middle, AXI and scan west | every group on its edge and lane on the top's floorplan of route-7 (39 lane pins had been misplaced before) | scripts/pin_map.py | met on the floorplan |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 100% branches, 27 of 30 mutants (partition, signoff-9); survivors listed in [runs](runs/2026-12-21-mutants.rst) | make ci, signoff | met |
 | control outputs after reset | none unknown | none unknown from the eighth cycle (Icarus, four-state) | make check-fourstate | met on RTL |
 
 ## Layout
 
 | level | outline | SRAMs | picture |
 |---|---|---|---|
-| fqa_lane_pair | 120.96 x 99.90 um | 8 fakeregfile_128x64, 2 fakeregfile_64x64 | [routed](runs/pictures/fqa_lane_pair_routed.png), [placed](runs/pictures/fqa_lane_pair_placed.png) |
-| fqa_top | 601.344 x 115.56 um | 8 fakeregfile_64x64, 4 fqa_lane_pair | [routed](runs/pictures/fqa_top_routed.png), [placed](runs/pictures/fqa_top_placed.png) |
+| fqa_lane_pair | 116.64 x 99.90 um | 8 fakeregfile_128x64, 2 fakeregfile_64x64 | [routed](runs/pictures/fqa_lane_pair_routed.png) (route-9), [placed](runs/pictures/fqa_lane_pair_placed.png) (route-2) |
+| fqa_top | 584.064 x 115.56 um (601.344 um on route-4) | 8 fakeregfile_64x64, 4 fqa_lane_pair | [routed](runs/pictures/fqa_top_routed.png) and [placed](runs/pictures/fqa_top_placed.png) (route-4), [pins](runs/pictures/fqa_top_pins.png) (route-7 floorplan) |
 
 ## Building and testing
 
@@ -81,12 +76,18 @@ the specification counts each SRAM's power in its place.
 | `make flat-timing` | the whole block flat in OpenSTA, both netlists with their parasitics, func and shift at SS and FF, and a bad SDC that must fail |
 | `make check-routed` | SLVT share, partition utilization, channels, hold-buffer area and chain balance on the routed databases, and a bad input that must fail |
 | `make ir-routed` | static IR drop of both routed levels in func (the workload's per-instance power from each level's sign-off run, so it runs after `signoff`) and shift, and the block's drop at 1.25 times the heavier load of each level |
+| `make boundary-timing` | each partition pin's worst func setup and hold through the partitions' timing views against the flat netlists, at SS and FF |
+| `make phase-arrivals` | arrival of each scan clock phase at the registers that it shifts, for every tap, at SS, TT and FF |
+| `make check-pins` | the top's abstract against the pin plan, with a pin map picture |
+| `make scan-chain-table` | the block's chain definitions and the scan chain page of the documents (`doc/scan_chains.rst`, generated) |
 | `make ir LEVEL=...` | static IR drop on the floorplan with the macros' power |
 | `make picture-routed-LEVEL` | a picture of a routed level from its GDS |
 
-Outputs go to `build/`, which is not committed. The hand-off views of a level are in
-`build/LEVEL/views/` (LEF, Liberty at slow, typical and fast, SPEF and the SDC they were
-written from), with `build/LEVEL/final.gds`, `final.v` and `scan_chains.def`.
+Outputs go to `build/`, which is not committed. `make views` writes a level's hand-off
+views to `build/LEVEL/views/`: GDS, LEF, Liberty at slow, typical and fast (each in a
+session of its own), netlist, SPEF (one file, since the kit has one set of extraction
+rules), the func and shift SDC, and the scan DEF. `make scan-chain-table` adds the
+block's chain definitions to the top's views.
 
 ## RTL freeze
 
@@ -108,18 +109,14 @@ failing test, and is recorded in `runs/`.
 Every item that a check misses stands in `signoff/pending` with its figure and cause,
 the command's checks as `LEVEL:check` and the project's own checks by name. In short:
 
-- The top must be built again on the partition's route-6 views (about 2.5 hours),
-  with the post-route slew margin that has not yet run on a layout, and signed off.
-- The top's shift hold at the ports of partitions 1 to 3: the command cannot see the
-  partitions' registers, so the ports are timed from the partition's clock pin
-  ('tool:' row); flat timing stands in.
-- The top's slew at 6 pins after the post-route repair, which the flow's own
-  extraction reads as clean. levels stays open while the partition is.
-- Flat timing missed func setup by 22.1 ps at a scan output and shift hold at FF by
-  10.6 ps at the AXI inputs on route-4, and the combined IR figure waits for the new
-  top.
+- The top must be built again on the partition's route-9 views and signed off. Its
+  fast-corner hold repair after the tree did not finish its first iteration in an
+  hour on route-7, so that stage needs a shorter path first.
+- The top's slew at 6 pins on route-4, which the flow's own extraction reads as clean,
+  has no cause yet.
+- Flat timing, the boundary comparison, the phase arrivals, the block's scan shift and
+  the combined IR figure wait for the routed top.
 
-The figures of this README come from the runs of the commits named at its top. The
-top's latest sign-off run is recorded in
-[runs/2026-12-22-partition-views.rst](runs/2026-12-22-partition-views.rst), and the
-partition's latest runs in [runs/2026-12-22-rebuild-and-ir.rst](runs/2026-12-22-rebuild-and-ir.rst).
+The partition is signed off on route-9 (signoff-9, SIGNOFF PASS). Its hold at FF (+6.7 ps) is 1.0 ps thinner than route-6's, which the post-route stage's 12 ps hold margin did not keep, and its mutant score is 27 of 30 on this draw.
+
+The figures of this README come from the runs of the commits named at its top.
