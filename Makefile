@@ -410,7 +410,7 @@ check-routed:
 
 # the whole sign-off: both levels to GDS and views, the command on each, then the
 # project's own checks. Each step prints its verdict and the last line counts them.
-SIGNOFF_STEPS := signoff-pair signoff-top scan-shift flat-timing check-routed ir-routed
+SIGNOFF_STEPS := signoff-pair signoff-top scan-shift flat-timing boundary-timing phase-arrivals check-routed ir-routed check-pins scan-chain-table
 
 signoff-pair: $(macro_libs)
 	$(MAKE) --no-print-directory LEVEL=fqa_lane_pair gds views

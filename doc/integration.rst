@@ -2,7 +2,7 @@
 Garganey-FQA integration
 ==========================
 
-fqa_top is a hard block of about 112 x 560 um, placed as a strip between the
+fqa_top is a hard block of 584.064 x 115.56 um, placed as a strip between the
 ingress crossbar to its north and the queue manager to its south. The chip holds
 eight of them, one per egress pipeline. The ports, registers and their behaviour are
 given in the interface, and the design in the specification.
@@ -95,6 +95,58 @@ pins. The skew between the clk and aclk pins must not exceed 20 ps. The block's
 sign-off includes this allowance between the two clocks in both directions, and it
 has no synchronizer between them, so a larger skew is not covered. scan_clk is the
 tester's 100 MHz clock and is asynchronous to both.
+
+Port budgets
+============
+
+Every budget counts from the mean clock arrival at the registers of the port's clock
+(the specification, section Timing budgets). Minimum delays are 0 throughout, so the
+neighbouring block must hold each input for the hold time that its own clock-to-output
+delay gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 29 29
+
+   * - ports
+     - clock
+     - func mode
+     - shift mode
+   * - desc_valid, desc_data (in)
+     - clk
+     - 530 ps input delay
+     - 4 ns bound, no hold check, against the lane's phase
+   * - desc_ready (out)
+     - clk
+     - 470 ps output delay
+     - 4 ns output delay, against the lane's phase
+   * - dec_valid, dec_data (out)
+     - clk
+     - 470 ps output delay
+     - 4 ns output delay, against the lane's phase
+   * - drain_valid, drain_queue (in)
+     - clk
+     - 590 ps input delay
+     - 4 ns bound, no hold check, against p0
+   * - drain_ready (out)
+     - clk
+     - 470 ps output delay
+     - 4 ns output delay, against p0
+   * - s_axi_* (in and out)
+     - aclk
+     - 1,100 ps input and output delay
+     - inputs: 4 ns bound, no hold check; outputs: 4 ns; against p0
+   * - scan_in, scan_out
+     - the chain's phase
+     - hold only (0 minimum delay)
+     - 4 ns input and output delay
+   * - rst_n, axi_rst_n
+     - clk, aclk
+     - within 1,176 ps of the first synchronizer stage, no hold check
+     - within 1 ns, no hold check, against p0
+
+The reasons for the shift-mode entries are given below under Functional ports in
+test, and for the scan ports under Scan ports.
 
 Reset and initialization
 ========================
@@ -219,6 +271,36 @@ is given for it.
      - the top's own logic
      - phase p0
 
+Power
+=====
+
+The block has one supply, VDD and VSS at 0.7 V, and takes it from bumps. The bumps
+stand at a 50 um pitch with VDD and VSS alternating in a checkerboard, so each rail's
+bumps are 70.7 um apart, and each lands on the M9 straps under its 16 um pad. The
+top's M9 straps are its supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - layer
+     - top grid
+   * - M9, M8
+     - meshes of 1.6 um straps in VDD and VSS pairs (0.8 um apart, 4.8 um pitch) over
+       the whole die. No signal uses M8 or M9
+   * - M7
+     - 0.544 um straps at a 10.8 um pitch over the whole die, which meet the
+       partitions' M6 supply pins
+   * - M6 to M1
+     - in the west region and the channels, the partitions' own grid: M5 and M6
+       straps and the M1 and M2 rails
+
+The static drop allowed at 1.25 times the heavier load is 3% per rail, which is 2.4%
+at the measured load. The top takes 1.8% of it and each partition 0.6%, and a cell
+inside a partition sees the two drops added (the specification, section Power grid).
+A chip grid that feeds the bumps must not add to this: the figures assume an ideal
+source at every bump.
+
 Hand-off views
 ==============
 
@@ -260,3 +342,19 @@ make views writes to build/LEVEL/views/ from the level's final database.
      - every chain of the block with its ports, length, phase, first and last
        register and inversions, written by make scan-chain-table, which also writes
        the table in the scan chain page of these notes
+
+What rests on estimates or was not checked
+==========================================
+
+- The SRAMs' Liberty is typical-only. Their timing at SS and FF comes from that view
+  under a 10% derate, and their power is the specification's figure (2.5 mW and
+  1.2 mW in func, 0.1 mW in shift) in place of the view's placeholder, so every SRAM
+  timing figure and every IR drop figure is an estimate.
+- The shift-mode IR figures come from the project's own script on sign-off's grid
+  model, not from sign-off, which reads func only.
+- Capture is not a signed timing mode (see Functional ports in test).
+- The scan shift simulation runs the routed netlists without the delay line's delays,
+  so the stagger itself is checked only by static timing (the phase arrival table in
+  the specification, section Stagger).
+- The SRAM contents are not tested by the chains.
+
