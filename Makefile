@@ -9,7 +9,7 @@ HASHES := build/flow_hash
 .NOTINTERMEDIATE:
 .SECONDEXPANSION:
 .PHONY: synth floorplan pdn ir scan global_place place chains cts global_route route eco final gds views ci-flow check-floorplan check-constraints check-cases FORCE \
-	ir-routed scan-shift flat-timing check-routed phase-arrivals scan-chain-table boundary-timing check-pins signoff signoff-pair signoff-top
+	ir-routed scan-shift scan-shift-timed flat-timing check-routed phase-arrivals scan-chain-table boundary-timing check-pins signoff signoff-pair signoff-top
 
 # content hashes
 # a stage depends on the hashes of its inputs. A hash file is rewritten only when the
@@ -304,6 +304,18 @@ scan-shift:
 	fi
 	@echo "scan shift: fails as it must with one scan input tied low ($$(grep -h '^FAIL chain' build/scan_shift/broken.log | head -1))"
 
+# the partition's chains with the routed netlist's delays at SS and FF; a flop clocked a
+# quarter period late must fail it
+scan-shift-timed:
+	@mkdir -p build/scan_shift_timed
+	bash scripts/scan_shift.sh fqa_lane_pair build/scan_shift_timed/fqa_lane_pair_ss ss
+	bash scripts/scan_shift.sh fqa_lane_pair build/scan_shift_timed/fqa_lane_pair_ff ff
+	@if bash scripts/scan_shift.sh fqa_lane_pair build/scan_shift_timed/late late ss > build/scan_shift_timed/late.log 2>&1; then \
+		echo "scan shift timed: passed a flop clocked a quarter period late"; exit 1; \
+	fi
+	@grep -q '^FAIL chain' build/scan_shift_timed/late.log || { echo "scan shift timed: the late clock failed for another reason"; tail -5 build/scan_shift_timed/late.log; exit 1; }
+	@echo "scan shift timed: fails as it must with one flop's clock a quarter period late ($$(grep -h '^FAIL chain' build/scan_shift_timed/late.log | head -1))"
+
 flat-timing:
 	@mkdir -p build/flat_timing
 	@status=0; \
@@ -323,6 +335,12 @@ flat-timing:
 			echo "flat timing: fails as it must on $$case: $$(grep -h '^FAIL' build/flat_timing/bad_$$(basename $$case .sdc).log)"; \
 		fi; \
 	done; \
+	if FLAT_MODE=shift FLAT_CORNER=slow FLAT_GATES_AS_HELD=1 sta -threads $(THREADS) -no_init -exit scripts/flat_timing.tcl \
+			> build/flat_timing/bad_gates_held.log 2>&1; then \
+		echo "flat timing: passed with the clock gates' held pins as constants"; status=1; \
+	else \
+		echo "flat timing: fails as it must with the clock gates' held pins as constants: $$(grep -h '^FAIL' build/flat_timing/bad_gates_held.log | cut -c1-200)"; \
+	fi; \
 	grep -v "^0 $$(grep -c '^0 ' build/fqa_lane_pair/scan_chains.txt | xargs expr -1 +) " build/fqa_lane_pair/scan_chains.txt \
 		> build/flat_timing/short_chain.txt; \
 	if FLAT_MODE=func FLAT_CORNER=slow FLAT_CHAINS="build/flat_timing/short_chain.txt build/fqa_top/scan_chains.txt" \
@@ -381,6 +399,12 @@ phase-arrivals:
 			> build/fqa_top/logs/phase_arrivals_$$corner.log 2>&1 || status=1; \
 		grep -h "^PASS\|^FAIL" build/fqa_top/logs/phase_arrivals_$$corner.log || { echo "FAIL phase arrivals $$corner: no verdict"; status=1; }; \
 	done; \
+	if PHASE_CORNER=typical PHASE_RESET_TAP=0 sta -threads $(THREADS) -no_init -exit scripts/phase_arrivals.tcl \
+			> build/fqa_top/logs/phase_arrivals_bad.log 2>&1; then \
+		echo "phase arrivals: passed tap 0 as the reset tap"; status=1; \
+	else \
+		echo "phase arrivals: fails as it must with tap 0 as the reset tap: $$(grep -h '^FAIL' build/fqa_top/logs/phase_arrivals_bad.log)"; \
+	fi; \
 	exit $$status
 
 # the block's scan chain definitions, from both levels' chain tables, and the page of the
@@ -410,7 +434,7 @@ check-routed:
 
 # the whole sign-off: both levels to GDS and views, the command on each, then the
 # project's own checks. Each step prints its verdict and the last line counts them.
-SIGNOFF_STEPS := signoff-pair signoff-top scan-shift flat-timing boundary-timing phase-arrivals check-routed ir-routed check-pins scan-chain-table
+SIGNOFF_STEPS := signoff-pair signoff-top scan-shift scan-shift-timed flat-timing boundary-timing phase-arrivals check-routed ir-routed check-pins scan-chain-table
 
 signoff-pair: $(macro_libs)
 	$(MAKE) --no-print-directory LEVEL=fqa_lane_pair gds views

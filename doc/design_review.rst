@@ -233,7 +233,10 @@ does not exist yet.
        repair.
      - medium
      - After C2 no shift path is left to the ports' hold. Register-to-register shift
-       paths are repaired, because the flow frees scan_en and test_mode.
+       paths are repaired, because the flow frees scan_en. The top's repair at FF holds
+       test_mode at 0 for run time, so its SI paths are repaired on clk and aclk over
+       the tree below the muxes that phase 0 also takes, with the 30 ps hold
+       uncertainty between the two clocks against 10 ps in shift.
      - signoff slack in shift mode (open: no routed top yet)
    * - C7
      - The stagger rests on the delay line, and only the tap delays at the capture

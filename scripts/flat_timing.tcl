@@ -60,6 +60,25 @@ set ::clock_tree_built 1
 read_sdc $sdc
 read_parasitics
 
+# clock gates held open
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1, which in
+# shift mode left 2,081 of a partition's 3,633 SI pins without a check. Those pins are
+# made don't-care, so that the gate passes the clock as it does on silicon. A gate
+# held at 0 on both stays stopped.
+set held_gate_pins {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  foreach name {ENA SE} {
+    set pin [get_pins -of_objects $gate -filter "lib_pin_name == $name"]
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      lappend held_gate_pins $pin
+    }
+  }
+}
+puts "figure flat_${mode}_${corner}_gate_pins_held_open [llength $held_gate_pins]"
+if {[llength $held_gate_pins] > 0 && ![info exists ::env(FLAT_GATES_AS_HELD)]} {
+  set_logic_dc $held_gate_pins
+}
+
 # port reference
 # the SDC takes the mean arrival over every register of the block, where sign-off with
 # the partitions' timing models sees only the top's own
@@ -259,6 +278,23 @@ if {$mode eq "shift"} {
   puts "figure flat_${mode}_${corner}_functional_input_endpoints $ends"
 }
 
+# every scan input timed in shift
+set untimed_si {}
+if {$mode eq "shift"} {
+  set scan_inputs [get_pins -hierarchical */SI]
+  foreach pin $scan_inputs {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "INF" || $slack > 1e20} {
+      lappend untimed_si [get_full_name $pin]
+    }
+  }
+  puts "figure flat_${mode}_${corner}_scan_input_pins [llength $scan_inputs]"
+  puts "figure flat_${mode}_${corner}_scan_input_pins_untimed [llength $untimed_si]"
+  if {[llength $scan_inputs] == 0} {
+    lappend untimed_si "no SI pin found"
+  }
+}
+
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
@@ -285,6 +321,9 @@ if {[llength $scan_out_faults] > 0} {
 }
 if {[llength $input_faults] > 0} {
   lappend faults "[llength $input_faults] functional input endpoints sample in shift: [join [lrange $input_faults 0 4] {, }]"
+}
+if {[llength $untimed_si] > 0} {
+  lappend faults "[llength $untimed_si] SI pins without a hold check: [join [lrange $untimed_si 0 4] {, }]"
 }
 if {[llength $faults] > 0} {
   fail [join $faults ", "]

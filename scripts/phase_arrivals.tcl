@@ -43,6 +43,22 @@ foreach pair {0 1 2 3} {
 set ::clock_tree_built 1
 read_sdc $root/constraints/fqa_top_shift.sdc
 
+# clock gates held open
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1, so the
+# registers behind one would drop out of the means. Those pins are made don't-care.
+set held_gate_pins {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  foreach name {ENA SE} {
+    set pin [get_pins -of_objects $gate -filter "lib_pin_name == $name"]
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      lappend held_gate_pins $pin
+    }
+  }
+}
+if {[llength $held_gate_pins] > 0} {
+  set_logic_dc $held_gate_pins
+}
+
 # tap select
 # each select bit is held at the driver of the delay line's select inverter
 set select_drivers {}
@@ -58,6 +74,7 @@ for {set bit 0} {$bit < 3} {incr bit} {
 # arrivals
 # each register's latency is taken midway between early and late, as for the port
 # references, and the phase's own edge (5 ns for p2 and p3) is added
+set means {}
 set table [open $root/build/fqa_top/reports/phase_arrivals_$corner.txt w]
 puts $table "# tap group phase registers mean_ns min_ns max_ns"
 for {set tap 0} {$tap < 8} {incr tap} {
@@ -82,8 +99,31 @@ for {set tap 0} {$tap < 8} {incr tap} {
       puts $table [format "%d %s p%d %d %.3f %.3f %.3f" $tap $group $phase [llength $times] $mean \
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
       puts "figure phase_${corner}_tap${tap}_${group}_p${phase}_ns [format %.3f $mean]"
+      dict set means $tap $group $phase $mean
     }
   }
 }
 close $table
+
+# stagger at the reset tap
+# at TT, partition 1's p1 must trail partition 0's p0 by a quarter of the 10 ns period,
+# within one tap step
+if {$corner eq "typical"} {
+  set reset_tap 3
+  if {[info exists ::env(PHASE_RESET_TAP)]} {
+    set reset_tap $::env(PHASE_RESET_TAP)
+  }
+  foreach {tap group phase} [list $reset_tap u_pair0 0 $reset_tap u_pair1 1 [expr {$reset_tap + 1}] u_pair1 1] {
+    if {![dict exists $means $tap $group $phase]} {
+      fail "no arrival of p$phase at $group for tap $tap"
+    }
+  }
+  set stagger [expr {[dict get $means $reset_tap u_pair1 1] - [dict get $means $reset_tap u_pair0 0]}]
+  set step [expr {abs([dict get $means [expr {$reset_tap + 1}] u_pair1 1] - [dict get $means $reset_tap u_pair1 1])}]
+  puts "figure phase_typical_reset_tap_stagger_ns [format %.3f $stagger]"
+  puts "figure phase_typical_tap_step_ns [format %.3f $step]"
+  if {abs($stagger - 2.5) > $step} {
+    fail "the reset tap staggers p1 by [format %.3f $stagger] ns, more than one tap step ([format %.3f $step] ns) from 2.5 ns"
+  }
+}
 puts "PASS phase arrivals $corner"

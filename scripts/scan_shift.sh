@@ -1,12 +1,27 @@
 #!/bin/bash
-# usage: scan_shift.sh LEVEL OUT [broken]
+# usage: scan_shift.sh LEVEL OUT [broken|late] [ss|ff]
 # Shifts a random pattern through every chain of the level's routed netlist and checks
 # that each scan output repeats its input after exactly the chain's length. With
-# 'broken', one flop's scan input is tied low first, and the run must fail.
+# 'broken', one flop's scan input is tied low first, and the run must fail. With a
+# corner (ss or ff), the cell and wire delays of the routed netlist are annotated from
+# an SDF of that corner. With 'late' as well, one flop's clock arrives a quarter period
+# late, and the run must fail.
 set -euo pipefail
 level=$1
 out=$(realpath -m $2)
-mode=${3:-}
+mode=
+corner=
+for word in "${@:3}"; do
+  case $word in
+    broken|late) mode=$word ;;
+    ss|ff) corner=$word ;;
+    *) echo "FAIL unknown argument $word"; exit 1 ;;
+  esac
+done
+if [ "$mode" = late ] && [ -z "$corner" ]; then
+  echo "FAIL late needs a corner"
+  exit 1
+fi
 root=$(cd $(dirname $0)/.. && pwd)
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
@@ -15,13 +30,20 @@ mkdir -p $out/cells
 
 # cell models
 # the kit's models are for RVT: the other flavours are renamed copies. Sequential outputs
-# get 10 ps, so that a flop behind a longer clock buffer chain in zero-delay simulation
-# still takes its neighbour's old value.
+# get 10 ps in zero-delay simulation, so that a flop behind a longer clock buffer chain
+# still takes its neighbour's old value. Timed runs keep the specify blocks and resolve
+# 1 fs, since many wire delays are below 1 ps.
 for flavour in R L SL; do
   for model in $cells/asap7sc7p5t_*_RVT_*.v; do
-    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
-        -e 's/buf (\(QN\?\), /buf #0.01 (\1, /' \
-        $model > $out/cells/${flavour}_$(basename $model)
+    if [ -z "$corner" ]; then
+      sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
+          -e 's/buf (\(QN\?\), /buf #0.01 (\1, /' \
+          $model > $out/cells/${flavour}_$(basename $model)
+    else
+      sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
+          -e 's|^`timescale 1ns/10ps|`timescale 1ns/1fs|' \
+          $model > $out/cells/${flavour}_$(basename $model)
+    fi
   done
 done
 
@@ -67,9 +89,258 @@ PYTHON
   netlists[0]=$out/broken.v
 fi
 
-iverilog -g2012 -DSCAN_TOP=$top -s scan_shift_tb -o $out/sim \
+if [ -z "$corner" ]; then
+  iverilog -g2012 -DSCAN_TOP=$top -s scan_shift_tb -o $out/sim \
+    $out/cells/*.v $root/rtl/macros/fakeregfile_128x64.v $root/rtl/macros/fakeregfile_64x64.v \
+    ${netlists[@]} $root/tests/scan/scan_shift_tb.sv > $out/build.log 2>&1 || { tail -20 $out/build.log; echo "FAIL build"; exit 1; }
+  (cd $out && timeout 1800 vvp -n sim > run.log 2>&1) || { tail -5 $out/run.log; echo "FAIL simulation"; exit 1; }
+  grep "^PASS\|^FAIL" $out/run.log
+  grep -q "^PASS" $out/run.log && ! grep -q "^FAIL" $out/run.log
+  exit
+fi
+
+# delays
+# OpenSTA writes the SDF from the netlist that is simulated, with the level's parasitics
+declare -A sta_corner=([ss]=slow [ff]=fast)
+SDF_LEVEL=$level SDF_CORNER=${sta_corner[$corner]} SDF_FILE=$out/sta.sdf SDF_NETLIST=${netlists[0]} \
+  timeout 1800 sta -threads 2 -no_init -exit $root/scripts/scan_sdf.tcl > $out/sta.log 2>&1 \
+  || { tail -5 $out/sta.log; echo "FAIL sdf"; exit 1; }
+grep -q "^PASS sdf" $out/sta.log || { tail -5 $out/sta.log; echo "FAIL sdf"; exit 1; }
+
+# names and delays for Icarus
+# Icarus splits every instance path at each dot, escaped or not, so the dots inside
+# escaped names become double underscores in the netlists and the SDF alike. Its SDF
+# reader ignores TIMESCALE and takes values in the cell models' unit (ns), and it stops
+# at the first COND, whose expressions it cannot parse. Each conditional arc therefore
+# becomes one plain IOPATH with the corner's worst value (largest at SS, smallest at FF),
+# and the timing checks, which Icarus does not run, are left out.
+late_flop=
+if [ "$mode" = late ]; then
+  table=$root/build/$level/scan_chains.txt
+  late_flop=$(awk '/^chain / && !found {found = 1; chain = $2; middle = int($5 / 2)} !/^(#|chain )/ && $1 == chain && $2 == middle {print $3}' $table)
+  test -n "$late_flop" || { echo "FAIL no flop for the late clock in $table"; exit 1; }
+fi
+timed=()
+for netlist in ${netlists[@]}; do
+  timed+=($out/timed_${#timed[@]}.v)
+done
+python3 - $out/sta.sdf $out/timing.sdf $corner "$late_flop" ${netlists[@]} ${timed[@]} <<'PYTHON' || { echo "FAIL sdf conversion"; exit 1; }
+import re, sys
+source, target, corner, late_flop = sys.argv[1:5]
+late_flop = late_flop.replace('\\', '').replace('.', '__')
+files = sys.argv[5:]
+netlists, timed = files[:len(files) // 2], files[len(files) // 2:]
+pick = max if corner == 'ss' else min
+quarter = 2.5
+
+# netlists
+identifier = re.compile(r'\\\S+|[A-Za-z_][A-Za-z0-9_$]*')
+for netlist, copy in zip(netlists, timed):
+    text = open(netlist).read()
+    before = set(identifier.findall(text))
+    text = re.sub(r'\\\S+', lambda match: match.group(0).replace('.', '__'), text)
+    if len(set(identifier.findall(text))) != len(before):
+        sys.exit('renaming the escaped names of %s makes two names one' % netlist)
+    open(copy, 'w').write(text)
+
+# delays
+# an empty value () stands for a transition that the arc does not have
+def value(triple):
+    numbers = [float(number) for number in triple.split(':') if number]
+    return pick(numbers) / 1000.0 if numbers else None
+
+def values(text):
+    return [value(triple) for triple in re.findall(r'\(([-0-9.:]*)\)', text)]
+
+def format_values(numbers):
+    return ' '.join('()' if number is None else '(%.6f)' % number for number in numbers)
+
+def merge(column):
+    numbers = [number for number in column if number is not None]
+    return pick(numbers) if numbers else None
+
+entry = re.compile(r'^\s*\((IOPATH|INTERCONNECT) (\S+) (\S+) ((?:\([-0-9.:]*\) ?)+)\)(\)?)$')
+kit_cell = re.compile(r'"\w+_ASAP7_75t_(R|L|SL)"')
+lines = open(source).read().replace('\\.', '__').split('\n')
+output = []
+counts = dict.fromkeys(['iopath', 'cond', 'merged', 'interconnect', 'port', 'macro', 'check'], 0)
+port_delay = 0.0
+late = 0
+design = None
+index = 0
+while index < len(lines):
+    line = lines[index]
+    stripped = line.strip()
+    index += 1
+    if stripped.startswith(('(VOLTAGE', '(PROCESS', '(TEMPERATURE')):
+        continue
+    if stripped.startswith('(TIMESCALE'):
+        if stripped != '(TIMESCALE 1ps)':
+            sys.exit('unexpected %s' % stripped)
+        output.append(' (TIMESCALE 1ns)')
+        continue
+    if stripped.startswith('(DESIGN'):
+        design = '"%s"' % stripped.split('"')[1]
+    if stripped.startswith('(CELLTYPE'):
+        celltype = stripped[len('(CELLTYPE '):-1]
+        output.append(line)
+        continue
+    if stripped.startswith('(INSTANCE'):
+        instance = stripped[len('(INSTANCE'):-1].strip()
+        output.append(line)
+        continue
+    if stripped == '(TIMINGCHECK':
+        depth = 1
+        while depth > 0:
+            check = lines[index].strip()
+            index += 1
+            depth += check.count('(') - check.count(')')
+            if depth > 0:
+                counts['check'] += 1
+        continue
+    if stripped == '(ABSOLUTE':
+        output.append(line)
+        plain = {}
+        conditional = {}
+        order = []
+        while lines[index].strip() != ')':
+            item = lines[index].strip()
+            index += 1
+            condition = None
+            if item.startswith('(COND'):
+                condition = item
+                item = lines[index].strip()
+                index += 1
+            match = entry.match(item)
+            if not match or bool(condition) != bool(match.group(5)):
+                sys.exit('unparsed SDF line %d: %s' % (index, item))
+            kind, first, second, text = match.group(1, 2, 3, 4)
+            numbers = values(text)
+            if kind == 'INTERCONNECT':
+                if celltype != design:
+                    sys.exit('INTERCONNECT outside the design cell at line %d' % index)
+                if '.' not in second:
+                    counts['port'] += 1
+                    port_delay = max([port_delay] + [number for number in numbers if number is not None])
+                    continue
+                if late_flop and second.replace('\\', '') == late_flop + '.CLK':
+                    numbers = [number + quarter for number in numbers if number is not None]
+                    late += 1
+                counts['interconnect'] += 1
+                output.append('    (INTERCONNECT %s %s %s)' % (first, second, format_values(numbers)))
+                continue
+            if celltype == design:
+                sys.exit('IOPATH in the design cell at line %d' % index)
+            if not kit_cell.match(celltype):
+                counts['macro'] += 1
+                continue
+            key = (first, second)
+            if key not in order:
+                order.append(key)
+            if condition:
+                counts['cond'] += 1
+                conditional.setdefault(key, []).append(numbers)
+            else:
+                plain[key] = numbers
+        index += 1
+        for key in order:
+            if key in plain:
+                numbers = plain[key]
+            else:
+                numbers = [merge(column) for column in zip(*conditional[key])]
+                counts['merged'] += 1
+            counts['iopath'] += 1
+            output.append('    (IOPATH %s %s %s)' % (key[0], key[1], format_values(numbers)))
+        output.append(line[:-len('(ABSOLUTE')] + ')')
+        continue
+    if stripped.startswith(('(', ')')) or stripped == '':
+        output.append(line)
+        continue
+    sys.exit('unparsed SDF line %d: %s' % (index, stripped))
+
+if late_flop and late != 1:
+    sys.exit('%d clock wires found for the late flop %s' % (late, late_flop))
+
+# cells left without delays, the SRAMs, go as a whole, since Icarus rejects an empty ABSOLUTE
+text = '\n'.join(output)
+empty = re.compile(r'\n\s*\(CELL\n\s*\(CELLTYPE "[^"]*"\)\n\s*\(INSTANCE[^\n]*\)\n\s*\(DELAY\n\s*\(ABSOLUTE\n\s*\)\n\s*\)\n\s*\)')
+text, counts['empty'] = empty.subn('', text)
+open(target, 'w').write(text)
+print('sdf IOPATH %d (%d of them from %d COND arcs, at the %s of each), INTERCONNECT %d' % (
+    counts['iopath'], counts['merged'], counts['cond'], 'largest' if corner == 'ss' else 'smallest',
+    counts['interconnect']))
+print('sdf left out: %d INTERCONNECT to the level\'s output ports (at most %.3f ps), %d IOPATH of %d SRAM models, %d timing checks' % (
+    counts['port'], port_delay * 1000, counts['macro'], counts['empty'], counts['check']))
+if late_flop:
+    print('late: clock of %s %.1f ns late' % (late_flop, quarter))
+PYTHON
+python3 - $out/timing.sdf > /dev/null <<'PYTHON' || { echo "FAIL unbalanced SDF"; exit 1; }
+import sys
+text = open(sys.argv[1]).read()
+depth = 0
+for character in text:
+    depth += {'(': 1, ')': -1}.get(character, 0)
+    if depth < 0:
+        sys.exit(1)
+sys.exit(depth != 0)
+PYTHON
+
+iverilog -g2012 -gspecify -ginterconnect -DSCAN_TOP=$top -DSCAN_SDF -s scan_shift_tb -o $out/sim \
   $out/cells/*.v $root/rtl/macros/fakeregfile_128x64.v $root/rtl/macros/fakeregfile_64x64.v \
-  ${netlists[@]} $root/tests/scan/scan_shift_tb.sv > $out/build.log 2>&1 || { tail -20 $out/build.log; echo "FAIL build"; exit 1; }
-(cd $out && timeout 1800 vvp -n sim > run.log 2>&1) || { tail -5 $out/run.log; echo "FAIL simulation"; exit 1; }
+  ${timed[@]} $root/tests/scan/scan_shift_tb.sv > $out/build.log 2>&1 || { tail -20 $out/build.log; echo "FAIL build"; exit 1; }
+echo "timing checks in the cell models: $(grep -c 'Timing checks are not supported' $out/build.log || true), none of them run by Icarus"
+(cd $out && timeout 10800 vvp -n sim -sdf-verbose > run.log 2>&1) || { tail -5 $out/run.log; echo "FAIL simulation"; exit 1; }
+
+# annotation
+# every entry must be taken: Icarus reports each INTERCONNECT it creates and each entry
+# it cannot place
+status=0
+problems=$(grep -c "SDF ERROR\|SDF WARNING\|Error: " $out/run.log || true)
+created=$(grep -c "Created a vpiInterModPath" $out/run.log || true)
+written=$(grep -c "(INTERCONNECT" $out/timing.sdf || true)
+echo "annotated: $created of $written INTERCONNECT, $problems SDF errors and warnings"
+if [ "$problems" -gt 0 ]; then
+  grep "SDF ERROR\|SDF WARNING\|Error: " $out/run.log | head -5
+  echo "FAIL sdf annotation"
+  status=1
+fi
+if [ "$created" -ne "$written" ]; then
+  echo "FAIL $created of $written INTERCONNECT annotated"
+  status=1
+fi
+
+# scan output latency against OpenSTA
+# the simulated clock to scan_out delay of each chain must agree with the timer's, which
+# proves that the cell delays along the clock tree and the chain's last flop were taken
+# up. At SS the latest change is compared with the late arrival, at FF the earliest with
+# the early one.
+python3 - $out/run.log $out/sta.arrivals $corner <<'PYTHON' || status=1
+import re, sys
+log, table, corner = sys.argv[1:]
+arrivals = {}
+for line in open(table):
+    chain, early, late = line.split()
+    arrivals[int(chain)] = (float(early), float(late))
+measured = {}
+for line in open(log):
+    match = re.match(r'latency chain (\d+) phase \d+ changes (\d+) min (\S+) max (\S+) ps', line)
+    if match:
+        measured[int(match.group(1))] = (int(match.group(2)), float(match.group(3)), float(match.group(4)))
+failed = 0
+if sorted(measured) != sorted(arrivals):
+    print('FAIL latency: %d chains simulated, %d timed' % (len(measured), len(arrivals)))
+    sys.exit(1)
+for chain in sorted(arrivals):
+    changes, low, high = measured[chain]
+    simulated, timed = (high, arrivals[chain][1]) if corner == 'ss' else (low, arrivals[chain][0])
+    limit = 2.0 + 0.01 * timed
+    verdict = 'ok' if changes > 0 and abs(simulated - timed) <= limit else 'FAIL'
+    failed += verdict != 'ok'
+    print('latency chain %d: simulated %.1f ps, OpenSTA %.1f ps, %s' % (chain, simulated, timed, verdict))
+if failed:
+    print('FAIL latency of %d chains' % failed)
+    sys.exit(1)
+PYTHON
+
 grep "^PASS\|^FAIL" $out/run.log
-grep -q "^PASS" $out/run.log && ! grep -q "^FAIL" $out/run.log
+grep -q "^PASS" $out/run.log && ! grep -q "^FAIL" $out/run.log && [ $status -eq 0 ]

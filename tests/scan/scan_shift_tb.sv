@@ -82,6 +82,9 @@ module scan_shift_tb;
       .scan_in       (scan_in),
       .scan_out      (scan_out)
     );
+`ifdef SCAN_SDF
+    initial $sdf_annotate("timing.sdf", dut);
+`endif
   end else begin : g_pair
     fqa_lane_pair dut (
       .clk         (scan_clk),
@@ -101,6 +104,9 @@ module scan_shift_tb;
       .scan_in     (scan_in),
       .scan_out    (scan_out)
     );
+`ifdef SCAN_SDF
+    initial $sdf_annotate("timing.sdf", dut);
+`endif
   end
 
   // chain lengths
@@ -173,6 +179,35 @@ module scan_shift_tb;
     end
   end
 
+`ifdef SCAN_SDF
+  // scan output latency
+  // every change of a scan output is timed from the scan clock's last rising edge, which
+  // puts chains on p2 and p3 half a period later than their own phase
+  realtime last_rise;
+  realtime latency_min [CHAINS];
+  realtime latency_max [CHAINS];
+  int changes [CHAINS];
+
+  always @(posedge scan_clk) last_rise = $realtime;
+
+  for (genvar chain = 0; chain < CHAINS; chain++) begin : g_latency
+    initial begin
+      latency_min[chain] = 1.0e9;
+      latency_max[chain] = 0.0;
+      changes[chain] = 0;
+    end
+    always @(scan_out[chain]) begin
+      if (shifting) begin
+        realtime latency;
+        latency = ($realtime - last_rise) * 1000.0;
+        latency_min[chain] = latency < latency_min[chain] ? latency : latency_min[chain];
+        latency_max[chain] = latency > latency_max[chain] ? latency : latency_max[chain];
+        changes[chain]++;
+      end
+    end
+  end
+`endif
+
   // shift
   // chains on p0 and p1 take and give their bits 5 ns after the scan clock's rising
   // edge, those on p2 and p3 at the rising edge, as the tester does against each phase
@@ -229,6 +264,12 @@ module scan_shift_tb;
           lengths[chain], phases[chain], errors[chain], unknown[chain]);
       end
     end
+`ifdef SCAN_SDF
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("latency chain %0d phase %0d changes %0d min %0.1f max %0.1f ps", chain, phases[chain],
+        changes[chain], latency_min[chain], latency_max[chain]);
+    end
+`endif
     if (failed == 0) begin
       $display("PASS %0d chains, %0d bits each checked after their length, functional inputs random", CHAINS, EXTRA);
     end else begin
