@@ -93,7 +93,9 @@ $(eval $(call stage,cts.odb,$(BUILD)/cts_slow.odb flow/hold.tcl constraints/$(LE
 $(eval $(call stage,global_route_slow.odb,$(BUILD)/cts.odb flow/global_route.tcl constraints/$(LEVEL)_func.sdc,flow/global_route.tcl))
 $(eval $(call stage,global_route.odb,$(BUILD)/global_route_slow.odb flow/hold.tcl constraints/$(LEVEL)_func.sdc,flow/hold.tcl))
 $(eval $(call stage,routed.odb,$(BUILD)/global_route.odb flow/detail_route.tcl,flow/detail_route.tcl))
-$(eval $(call stage,eco.odb,$(BUILD)/routed.odb flow/eco.tcl constraints/$(LEVEL)_func.sdc,flow/eco.tcl))
+# a level's own post-route script, where it has one, wraps the common one
+eco_script = $(or $(wildcard flow/$(LEVEL)/eco.tcl),flow/eco.tcl)
+$(eval $(call stage,eco.odb,$(BUILD)/routed.odb flow/eco.tcl $(wildcard flow/$(LEVEL)/eco.tcl) constraints/$(LEVEL)_func.sdc,$(eco_script)))
 $(eval $(call stage,final.odb,$(BUILD)/eco.odb flow/final.tcl constraints/$(LEVEL)_func.sdc,flow/final.tcl))
 
 # hold at the fast corner, in a session of its own after each repair at the slow corner

@@ -258,6 +258,23 @@ does not exist yet.
      - medium
      - The lane pins are placed FIRM over their partition pins.
      - make check-pins (the top's abstract against the pin plan)
+   * - C10
+     - OpenSTA passes no rising edge through a clock gate whose ENA or SE is held at
+       1, so with the shift constraints 2,081 of a partition's 3,633 SI pins had no
+       hold check in the project's own timing scripts, and the phase means left out
+       every gated register.
+     - medium
+     - Flat timing and the phase arrival script make such pins don't-care, so the
+       gates pass the clock. Sign-off times these registers on its own.
+     - make flat-timing fails on any SI pin without a hold check, and on the layout
+       with the held pins left as constants
+   * - C11
+     - The scan shift simulation ran without delays, so neither the stagger nor the
+       clock skew along a chain was exercised.
+     - low
+     - The shift also runs with the routed netlist's delays from an SDF at SS and FF.
+     - make scan-shift-timed (the partition; the top is open, since Icarus places no
+       wire delay across a partition's ports)
 
 The same review corrected the S3 loop budget to about 950 ps of logic after OCV and
 uncertainty, and moved the partition's clk and rst_n pins to its south edge, where the
