@@ -83,12 +83,15 @@ foreach phase {0 1 2 3} {
 # functional ports
 # with scan_en at 1 every scan flop takes SI, so no register samples a functional input
 # during shift, whatever the neighbouring blocks drive on it. Each input is therefore
-# bounded like an asynchronous one, against the phase of the registers behind it: the
-# bound keeps the wire to the input register within the scan budget, and hold, which
-# nothing samples, is not timed. The flat timing check shows that every path from these
-# inputs ends on a D pin whose flop has SE at 1 or on a register whose clock test_mode
-# stops, and the scan shift simulation drives them with random values throughout the
-# shift. The outputs only toggle as a side effect of shifting, and get the scan budget.
+# bounded like an asynchronous one, on the phase of the registers behind it: the bound
+# keeps the wire to the input register within the scan budget, and hold, which nothing
+# samples, is not timed. The input delay is declared to include the phase's latency,
+# because otherwise the latency up to the phase's capture gate or its registers enters
+# the input delay, where -ignore_clock_latency leaves it (7.0 ns to partition 3's clock
+# pin at SS). The
+# flat timing check shows that every path from these inputs ends on a D pin whose flop
+# has SE at 1 or on a register whose clock test_mode stops, and the scan shift
+# simulation drives them with random values throughout the shift. The outputs only toggle as a side effect of shifting, and get the scan budget.
 # A lane's ports go against its partition's phase, the rest against phase 0.
 set functional_inputs {}
 foreach phase {0 1 2 3} {
@@ -105,7 +108,7 @@ foreach phase {0 1 2 3} {
     }
   }
   set outside [dict get $phase_references $phase]
-  set_input_delay {*}$outside 0 $lane_inputs
+  set_input_delay -clock scan_clk_p$phase -source_latency_included -network_latency_included 0 $lane_inputs
   lappend functional_inputs {*}$lane_inputs
   set_output_delay {*}$outside -max 4000 $lane_outputs
   set_output_delay {*}$outside -min 0 $lane_outputs
@@ -113,7 +116,7 @@ foreach phase {0 1 2 3} {
 set p0_outside [dict get $phase_references 0]
 set top_inputs [get_ports -filter "direction == input" {drain_valid drain_queue* s_axi_*}]
 set top_outputs [get_ports -filter "direction == output" {drain_ready s_axi_*}]
-set_input_delay {*}$p0_outside 0 $top_inputs
+set_input_delay -clock scan_clk_p0 -source_latency_included -network_latency_included 0 $top_inputs
 lappend functional_inputs {*}$top_inputs
 # no register samples a functional input in shift: a bound within the scan budget, no hold
 set_max_delay 4000 -ignore_clock_latency -from $functional_inputs

@@ -256,10 +256,11 @@ set input_faults {}
 if {$mode eq "shift"} {
   set inputs [get_ports -filter "direction == input" {desc_valid* desc_data* drain_valid drain_queue* s_axi_*}]
   set ends 0
+  set unread {}
   foreach port $inputs {
     set endpoints [get_fanout -from $port -endpoints_only -flat]
     if {[llength $endpoints] == 0} {
-      lappend input_faults "[get_full_name $port] reaches no register"
+      lappend unread [get_full_name $port]
     }
     foreach pin $endpoints {
       incr ends
@@ -275,7 +276,13 @@ if {$mode eq "shift"} {
       lappend input_faults "[get_full_name $port] to [get_full_name $pin]"
     }
   }
+  # an input that the logic never reads (such as the AXI address's low bits and the
+  # protection bits) samples nothing, but every input unread means that the query found nothing
   puts "figure flat_${mode}_${corner}_functional_input_endpoints $ends"
+  puts "figure flat_${mode}_${corner}_functional_inputs_unread [llength $unread] ([join $unread { }])"
+  if {[llength $unread] == [llength $inputs]} {
+    lappend input_faults "no functional input reaches a register"
+  }
 }
 
 # every scan input timed in shift

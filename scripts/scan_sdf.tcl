@@ -90,6 +90,38 @@ if {$level eq "fqa_top"} {
     set_case_analysis [expr {(3 >> $bit) & 1}] $driver
   }
 }
+
+# partition clock arrivals
+# a partition's clk pin is hierarchical and has no arrival of its own. The SDF puts the
+# port at its driver's output with no wire delay, so the driver's arrival is the port's.
+# Only the arrival from the scan clock counts, since the functional clk and test_mode
+# inputs bring unclocked arrivals to the same pin.
+if {$level eq "fqa_top"} {
+  set clocks [open [file rootname $sdf].clocks w]
+  foreach instance $partitions {
+    set net [get_nets -of_objects [get_pins $instance/clk]]
+    set drivers {}
+    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+      if {![$pin is_hierarchical]} {
+        lappend drivers $pin
+      }
+    }
+    if {[llength $drivers] != 1} {
+      fail "[llength $drivers] drivers of $instance/clk"
+    }
+    set driver [lindex $drivers 0]
+    sta::redirect_string_begin
+    report_arrival -digits 3 $driver
+    set report [sta::redirect_string_end]
+    set rises [regexp -all -inline -line {^\(scan [v^]\) r (-?[0-9.]+):(-?[0-9.]+) } $report]
+    if {[llength $rises] != 3} {
+      fail "no single rise from the scan clock at [get_full_name $driver]: $report"
+    }
+    puts $clocks "$instance [lindex $rises 1] [lindex $rises 2] [get_full_name $driver]"
+  }
+  close $clocks
+}
+
 set arrivals [open [file rootname $sdf].arrivals w]
 foreach port [get_ports scan_out*] {
   regexp {\[(\d+)\]$} [get_full_name $port] -> chain

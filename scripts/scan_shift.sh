@@ -125,7 +125,7 @@ for netlist in ${netlists[@]}; do
   timed+=($out/timed_${#timed[@]}.v)
 done
 python3 - $out/sta.sdf $out/timing.sdf $corner "$late_flop" ${netlists[@]} ${timed[@]} <<'PYTHON' || { echo "FAIL sdf conversion"; exit 1; }
-import re, sys
+import os, re, sys
 source, target, corner, late_flop = sys.argv[1:5]
 late_flop = late_flop.replace('\\', '').replace('.', '__')
 files = sys.argv[5:]
@@ -135,6 +135,7 @@ quarter = 2.5
 
 # netlists
 identifier = re.compile(r'\\\S+|[A-Za-z_][A-Za-z0-9_$]*')
+texts = []
 for netlist, copy in zip(netlists, timed):
     text = open(netlist).read()
     before = set(identifier.findall(text))
@@ -142,6 +143,93 @@ for netlist, copy in zip(netlists, timed):
     if len(set(identifier.findall(text))) != len(before):
         sys.exit('renaming the escaped names of %s makes two names one' % netlist)
     open(copy, 'w').write(text)
+    texts.append(text)
+
+# connectivity
+# a net bit keeps the netlist's spelling, with the backslash of an escaped name, and a
+# bit of a vector is name[index]
+token = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|\S")
+
+def bits(expression, vectors):
+    if not expression:
+        return []
+    if expression[0] == '{':
+        result, depth, part = [], 0, []
+        for item in expression[1:-1] + [',']:
+            if item == ',' and depth == 0:
+                result += bits(part, vectors)
+                part = []
+                continue
+            depth += {'{': 1, '}': -1}.get(item, 0)
+            part.append(item)
+        return result
+    name = expression[0]
+    if "'" in name:
+        return ['constant'] * int(name.split("'")[0])
+    if len(expression) == 4 and expression[1] == '[' and expression[3] == ']':
+        return ['%s[%s]' % (name, expression[2])]
+    if len(expression) == 6 and expression[1] == '[' and expression[3] == ':' and expression[5] == ']':
+        return span(name, int(expression[2]), int(expression[4]))
+    if len(expression) != 1:
+        raise ValueError(' '.join(expression))
+    if name in vectors:
+        return span(name, *vectors[name])
+    return [name]
+
+def span(name, first, last):
+    step = 1 if last >= first else -1
+    return ['%s[%d]' % (name, index) for index in range(first, last + step, step)]
+
+def parse(text):
+    modules = {}
+    statement = []
+    for item in token.findall(re.sub(r'//[^\n]*', '', text)) + [';']:
+        if item not in (';', 'endmodule'):
+            statement.append(item)
+            continue
+        if not statement:
+            continue
+        keyword = statement[0]
+        if keyword == 'module':
+            module = {'ports': set(), 'vectors': {}, 'instances': {}}
+            modules[statement[1]] = module
+        elif keyword in ('input', 'output', 'inout', 'wire'):
+            names = statement[1:]
+            if names[0] == '[':
+                vector = (int(names[1]), int(names[3]))
+                names = names[5:]
+            else:
+                vector = None
+            for name in names[::2]:
+                if vector:
+                    module['vectors'][name] = vector
+                if keyword != 'wire':
+                    module['ports'].add(name)
+        elif keyword != 'assign':
+            pins = {}
+            body = statement[3:-1]
+            index = 0
+            while index < len(body):
+                if body[index] != '.' or body[index + 2] != '(':
+                    raise ValueError('connection %s of %s' % (' '.join(body[index:index + 3]), statement[1]))
+                depth, end = 0, index + 2
+                while True:
+                    depth += {'(': 1, ')': -1}.get(body[end], 0)
+                    if depth == 0:
+                        break
+                    end += 1
+                pins[body[index + 1]] = body[index + 3:end]
+                index = end + 2
+            module['instances'][statement[1].lstrip('\\')] = (keyword, pins)
+        statement = []
+    return modules
+
+modules = {}
+for text in texts:
+    try:
+        modules.update(parse(text))
+    except (ValueError, IndexError) as error:
+        sys.exit('unparsed netlist statement: %s' % error)
 
 # delays
 # an empty value () stands for a transition that the arc does not have
@@ -159,11 +247,80 @@ def merge(column):
     numbers = [number for number in column if number is not None]
     return pick(numbers) if numbers else None
 
+# entries across a partition boundary
+# Icarus places an INTERCONNECT only between ends in one module or at a port on the way,
+# so an entry from one side of a partition port to the other is split at every port it
+# passes. The whole wire delay goes on the last piece, which ends at the load, because
+# the pieces ahead of it are shared by every load behind the same port.
+partitions = None
+
+def pin_net(module, pin):
+    instance, name = pin.replace('\\', '').rsplit('.', 1)
+    cell = module['instances'].get(instance)
+    if not cell or name not in cell[1]:
+        sys.exit('no pin %s in the netlist' % pin)
+    net = bits(cell[1][name], module['vectors'])
+    if len(net) != 1:
+        sys.exit('pin %s is on %d nets' % (pin, len(net)))
+    return net[0]
+
+def port_bit(partition, pin):
+    module = modules[partitions[partition]]
+    net = pin_net(module, pin)
+    if net.split('[')[0] not in module['ports']:
+        sys.exit('%s.%s is on no port of %s' % (partition, pin, partition))
+    return net
+
+def outer_net(partition, port):
+    cell, pins = top['instances'][partition]
+    base = port.split('[')[0]
+    inner = bits([base], modules[cell]['vectors'])
+    outer = bits(pins.get(base, []), top['vectors'])
+    if len(outer) != len(inner):
+        sys.exit('port %s.%s has %d bits and %d nets' % (partition, base, len(inner), len(outer)))
+    return dict(zip(inner, outer))[port]
+
+def top_net(name):
+    if '.' in name:
+        return pin_net(top, name)
+    if name.split('[')[0] not in top['ports']:
+        sys.exit('no port %s in the netlist' % name)
+    return name
+
+def split(first, second, numbers):
+    source = first.split('.')[0] if '.' in first and first.split('.')[0] in partitions else None
+    load = second.split('.')[0] if second.split('.')[0] in partitions else None
+    if source == load:
+        return [(first, second, numbers)]
+    zero = [None if number is None else 0.0 for number in numbers]
+    pieces = []
+    start = first
+    if source:
+        start = '%s.%s' % (source, port_bit(source, first[len(source) + 1:]))
+        pieces.append((first, start, zero))
+        driver_net = outer_net(source, start[len(source) + 1:])
+    else:
+        driver_net = top_net(first)
+    end = second
+    if load:
+        end = '%s.%s' % (load, port_bit(load, second[len(load) + 1:]))
+        load_net = outer_net(load, end[len(load) + 1:])
+    else:
+        load_net = top_net(second)
+    if driver_net != load_net:
+        sys.exit('%s and %s are on the nets %s and %s' % (first, second, driver_net, load_net))
+    if end != second:
+        pieces.append((start, end, zero))
+        start = end
+    pieces.append((start, second, numbers))
+    return pieces
+
 entry = re.compile(r'^\s*\((IOPATH|INTERCONNECT) (\S+) (\S+) ((?:\([-0-9.:]*\) ?)+)\)(\)?)$')
 kit_cell = re.compile(r'"\w+_ASAP7_75t_(R|L|SL)"')
 lines = open(source).read().replace('\\.', '__').split('\n')
 output = []
-counts = dict.fromkeys(['iopath', 'cond', 'merged', 'interconnect', 'port', 'macro', 'check'], 0)
+counts = dict.fromkeys(['iopath', 'cond', 'merged', 'interconnect', 'split', 'shared', 'port', 'macro', 'check'], 0)
+written = set()
 port_delay = 0.0
 late = 0
 design = None
@@ -226,8 +383,25 @@ while index < len(lines):
                 if late_flop and second.replace('\\', '') == late_flop + '.CLK':
                     numbers = [number + quarter for number in numbers if number is not None]
                     late += 1
-                counts['interconnect'] += 1
-                output.append('    (INTERCONNECT %s %s %s)' % (first, second, format_values(numbers)))
+                if partitions is None:
+                    top = modules.get(design.strip('"'))
+                    if not top:
+                        sys.exit('no netlist module %s' % design)
+                    partitions = {name: cell for name, (cell, pins) in top['instances'].items() if cell in modules}
+                try:
+                    pieces = split(first, second, numbers)
+                except ValueError as error:
+                    sys.exit('unparsed connection %s' % error)
+                counts['split'] += len(pieces) > 1
+                for start, end, numbers in pieces:
+                    if (start, end) in written:
+                        if len(pieces) == 1 or end == second:
+                            sys.exit('two INTERCONNECT from %s to %s' % (start, end))
+                        counts['shared'] += 1
+                        continue
+                    written.add((start, end))
+                    counts['interconnect'] += 1
+                    output.append('    (INTERCONNECT %s %s %s)' % (start, end, format_values(numbers)))
                 continue
             if celltype == design:
                 sys.exit('IOPATH in the design cell at line %d' % index)
@@ -265,24 +439,78 @@ if late_flop and late != 1:
 text = '\n'.join(output)
 empty = re.compile(r'\n\s*\(CELL\n\s*\(CELLTYPE "[^"]*"\)\n\s*\(INSTANCE[^\n]*\)\n\s*\(DELAY\n\s*\(ABSOLUTE\n\s*\)\n\s*\)\n\s*\)')
 text, counts['empty'] = empty.subn('', text)
-open(target, 'w').write(text)
+
+# one file per partition
+# Icarus finds each name by a linear search of its scope, which makes the annotation of
+# the top take hours. Each partition's cells and the wires inside it therefore go to a
+# file of their own, annotated at the partition's scope.
+if not partitions:
+    open(target, 'w').write(text)
+else:
+    lines = text.rstrip('\n').split('\n')
+    first_cell = next(index for index, line in enumerate(lines) if line.strip() == '(CELL')
+    if lines[-1] != ')':
+        sys.exit('unexpected end of the converted SDF: %s' % lines[-1])
+    header, body = lines[:first_cell], lines[first_cell:-1]
+    cells = dict((name, []) for name in [''] + sorted(partitions))
+    wires = dict((name, []) for name in cells)
+    index = 0
+    while index < len(body):
+        end, depth = index, 0
+        while True:
+            depth += body[end].count('(') - body[end].count(')')
+            end += 1
+            if depth == 0:
+                break
+        block = body[index:end]
+        index = end
+        instance = re.match(r'\s*\(INSTANCE ?(.*)\)$', block[2]).group(1)
+        if not instance:
+            for line in block[5:-3]:
+                first, second = line.split()[1:3]
+                inside = [name for name in partitions if first.startswith(name + '.') and second.startswith(name + '.')]
+                if inside:
+                    line = line.replace(' %s.' % inside[0], ' ')
+                wires[inside[0] if inside else ''].append(line)
+            continue
+        partition = instance.split('.')[0]
+        if partition in partitions and '.' in instance:
+            block[2] = block[2].replace('(INSTANCE %s.' % partition, '(INSTANCE ')
+        else:
+            partition = ''
+        cells[partition] += block
+    for partition in cells:
+        name = design.strip('"') if not partition else partitions[partition]
+        design_cell = []
+        if wires[partition]:
+            design_cell = [' (CELL', '  (CELLTYPE "%s")' % name, '  (INSTANCE)', '  (DELAY', '   (ABSOLUTE']
+            design_cell += wires[partition] + ['   )', '  )', ' )']
+        head = [re.sub(r'\(DESIGN "[^"]*"\)', '(DESIGN "%s")' % name, line) for line in header]
+        file = target if not partition else '%s_%s.sdf' % (target[:-len('.sdf')], partition)
+        open(file, 'w').write('\n'.join(head + design_cell + cells[partition] + [')']) + '\n')
+        print('sdf %s: %d INTERCONNECT, %d cells' % (os.path.basename(file), len(wires[partition]),
+            sum(line.strip() == '(CELL' for line in cells[partition])))
 print('sdf IOPATH %d (%d of them from %d COND arcs, at the %s of each), INTERCONNECT %d' % (
     counts['iopath'], counts['merged'], counts['cond'], 'largest' if corner == 'ss' else 'smallest',
     counts['interconnect']))
+if partitions:
+    print('sdf split at partition ports: %d INTERCONNECT, %d pieces shared by several loads and written once' % (
+        counts['split'], counts['shared']))
 print('sdf left out: %d INTERCONNECT to the level\'s output ports (at most %.3f ps), %d IOPATH of %d SRAM models, %d timing checks' % (
     counts['port'], port_delay * 1000, counts['macro'], counts['empty'], counts['check']))
 if late_flop:
     print('late: clock of %s %.1f ns late' % (late_flop, quarter))
 PYTHON
-python3 - $out/timing.sdf > /dev/null <<'PYTHON' || { echo "FAIL unbalanced SDF"; exit 1; }
+python3 - $out/timing*.sdf > /dev/null <<'PYTHON' || { echo "FAIL unbalanced SDF"; exit 1; }
 import sys
-text = open(sys.argv[1]).read()
-depth = 0
-for character in text:
-    depth += {'(': 1, ')': -1}.get(character, 0)
-    if depth < 0:
+for file in sys.argv[1:]:
+    depth = 0
+    for character in open(file).read():
+        depth += {'(': 1, ')': -1}.get(character, 0)
+        if depth < 0:
+            sys.exit(1)
+    if depth != 0:
         sys.exit(1)
-sys.exit(depth != 0)
 PYTHON
 
 iverilog -g2012 -gspecify -ginterconnect -DSCAN_TOP=$top -DSCAN_SDF -s scan_shift_tb -o $out/sim \
@@ -297,7 +525,7 @@ echo "timing checks in the cell models: $(grep -c 'Timing checks are not support
 status=0
 problems=$(grep -c "SDF ERROR\|SDF WARNING\|Error: " $out/run.log || true)
 created=$(grep -c "Created a vpiInterModPath" $out/run.log || true)
-written=$(grep -c "(INTERCONNECT" $out/timing.sdf || true)
+written=$(cat $out/timing*.sdf | grep -c "(INTERCONNECT" || true)
 echo "annotated: $created of $written INTERCONNECT, $problems SDF errors and warnings"
 if [ "$problems" -gt 0 ]; then
   grep "SDF ERROR\|SDF WARNING\|Error: " $out/run.log | head -5
@@ -341,6 +569,42 @@ if failed:
     print('FAIL latency of %d chains' % failed)
     sys.exit(1)
 PYTHON
+
+# partition clocks against OpenSTA
+# every rise of each partition's clock port must come at the timer's arrival at the port
+# (late at SS, early at FF), which proves the delay line's reset tap and the clock cells
+# and wires from scan_clk to the partitions
+if [ $top = 1 ]; then
+  python3 - $out/run.log $out/sta.clocks $corner <<'PYTHON' || status=1
+import re, sys
+log, table, corner = sys.argv[1:]
+arrivals = {}
+for line in open(table):
+    instance, early, late, driver = line.split()
+    arrivals[int(instance[len('u_pair'):])] = (float(early), float(late), driver)
+measured = {}
+for line in open(log):
+    match = re.match(r'clock pair (\d+) rises (\d+) min (\S+) max (\S+) ps', line)
+    if match:
+        measured[int(match.group(1))] = (int(match.group(2)), float(match.group(3)), float(match.group(4)))
+if sorted(measured) != sorted(arrivals) or not arrivals:
+    print('FAIL clocks: %d partition clocks simulated, %d timed' % (len(measured), len(arrivals)))
+    sys.exit(1)
+failed = 0
+for pair in sorted(arrivals):
+    rises, low, high = measured[pair]
+    early, late, driver = arrivals[pair]
+    timed = late if corner == 'ss' else early
+    limit = 2.0 + 0.01 * timed
+    verdict = 'ok' if rises > 0 and abs(low - timed) <= limit and abs(high - timed) <= limit else 'FAIL'
+    failed += verdict != 'ok'
+    print('clock u_pair%d.clk: simulated %.1f to %.1f ps over %d rises, OpenSTA %.1f ps at %s, %s' % (
+        pair, low, high, rises, timed, driver, verdict))
+if failed:
+    print('FAIL clock arrival of %d partitions' % failed)
+    sys.exit(1)
+PYTHON
+fi
 
 grep "^PASS\|^FAIL" $out/run.log
 grep -q "^PASS" $out/run.log && ! grep -q "^FAIL" $out/run.log && [ $status -eq 0 ]

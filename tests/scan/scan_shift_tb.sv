@@ -83,7 +83,14 @@ module scan_shift_tb;
       .scan_out      (scan_out)
     );
 `ifdef SCAN_SDF
-    initial $sdf_annotate("timing.sdf", dut);
+    // the cells and inner wires of each partition come from a file of their own
+    initial begin
+      $sdf_annotate("timing.sdf", dut);
+      $sdf_annotate("timing_u_pair0.sdf", dut.u_pair0);
+      $sdf_annotate("timing_u_pair1.sdf", dut.u_pair1);
+      $sdf_annotate("timing_u_pair2.sdf", dut.u_pair2);
+      $sdf_annotate("timing_u_pair3.sdf", dut.u_pair3);
+    end
 `endif
   end else begin : g_pair
     fqa_lane_pair dut (
@@ -190,6 +197,33 @@ module scan_shift_tb;
 
   always @(posedge scan_clk) last_rise = $realtime;
 
+  // partition clock arrivals
+  // every rise of a partition's clock port is timed in the same way, from the scan
+  // clock's last rising edge
+  if (TOP) begin : g_clock
+    wire [3:0] pair_clk = {g_top.dut.u_pair3.clk, g_top.dut.u_pair2.clk, g_top.dut.u_pair1.clk,
+                           g_top.dut.u_pair0.clk};
+
+    for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+      realtime arrival_min = 1.0e9;
+      realtime arrival_max = 0.0;
+      int rises = 0;
+
+      always @(posedge pair_clk[pair]) begin
+        if (shifting) begin
+          realtime arrival;
+          arrival = ($realtime - last_rise) * 1000.0;
+          arrival_min = arrival < arrival_min ? arrival : arrival_min;
+          arrival_max = arrival > arrival_max ? arrival : arrival_max;
+          rises++;
+        end
+      end
+
+      final $display("clock pair %0d rises %0d min %0.1f max %0.1f ps", pair, rises, arrival_min,
+        arrival_max);
+    end
+  end
+
   for (genvar chain = 0; chain < CHAINS; chain++) begin : g_latency
     initial begin
       latency_min[chain] = 1.0e9;
@@ -247,6 +281,11 @@ module scan_shift_tb;
 
     shifting = 1'b1;
     for (int cycle = 0; cycle < cycles; cycle++) begin
+      // progress, flushed so that a long timed run can be followed
+      if (cycle % 64 == 0) begin
+        $display("shift cycle %0d of %0d", cycle, cycles);
+        $fflush;
+      end
       scan_clk = 1'b1;
       step(2);
       #(PERIOD / 2);
