@@ -205,15 +205,16 @@ does not exist yet.
      - The shift constraints bound every functional input at 4 ns without a hold
        check. The integration notes say how the ports must behave around a capture
        pulse.
-     - flat timing proof (every register reached takes SI or is stopped; open: no
-       routed top yet), scan shift simulation with random functional inputs
+     - flat timing proof (on the top's route-9, all 2,174 endpoints that the inputs
+       reach take SI or are stopped), scan shift simulation with random functional
+       inputs
    * - C3
      - The func constraints set a 470 ps setup budget at scan_out, which nothing
        samples in func mode, and flat timing's worst func path ended there.
      - low
      - Setup to scan_out is dropped in func mode with its reason.
-     - flat timing proof (every path to scan_out starts at its chain's last
-       register; open: no routed top yet)
+     - flat timing proof (on the top's route-9, all 42 paths to scan_out start at
+       their chain's last register)
    * - C4
      - Hierarchical and flat timing took different port references (the top's own
        registers against every register of the block), about 20 ps apart.
@@ -225,9 +226,10 @@ does not exist yet.
    * - C5
      - Slew at 6 top pins passed in the flow's extraction and failed at sign-off.
      - medium
-     - Open: sign-off's extraction script sets the same cut resistances and rules as
-       the flow's, so the cause is to be found on the routed top.
-     - signoff electrical (open)
+     - The extractions agree (the partition's sign-off SPEF equals the flow's). The
+       post-route slew repair could not buffer nets that end on the held output
+       buffers, and now releases them for that repair alone.
+     - signoff electrical (passes on the top's route-9, worst 0.297 ns)
    * - C6
      - The flow repairs hold in func mode only, so a shift-mode port path gets no
        repair.
@@ -237,7 +239,8 @@ does not exist yet.
        test_mode at 0 for run time, so its SI paths are repaired on clk and aclk over
        the tree below the muxes that phase 0 also takes, with the 30 ps hold
        uncertainty between the two clocks against 10 ps in shift.
-     - signoff slack in shift mode (open: no routed top yet)
+     - signoff slack in shift mode (open: partition 1's scan inputs miss shift hold
+       by 93.4 ps at SS against the partition's clock pin, and pass in flat timing)
    * - C7
      - The stagger rests on the delay line, and only the tap delays at the capture
        gates were measured.

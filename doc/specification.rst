@@ -710,6 +710,55 @@ timing is signed with the tap select free, so every tap is timed.
 
 These figures come from scripts/tap_delays.tcl on the routed top (route-1).
 
+The stagger that the chains see adds the phase lines from the capture gates to each
+partition's clock mux and the partitions' own trees. make phase-arrivals measures it at
+every register of the block, for every tap at each corner. p2 and p3 trail p0 and p1
+by about half the scan period. The reset tap gives 2.70 ns at TT, within one tap step
+(0.32 ns) of a quarter period, as make phase-arrivals requires. At the registers tap 2
+(2.38 ns) comes nearer 2.5 ns at TT than the reset tap does, and at SS and FF taps 0
+and 5 come nearest.
+
+.. list-table:: Stagger, p1 at partition 1's registers after p0 at partition 0's, in ns (top route-9, mean arrivals with extracted wires)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - tap
+     - SS
+     - TT
+     - FF
+   * - 0
+     - 2.61
+     - 1.73
+     - 1.24
+   * - 1
+     - 3.09
+     - 2.04
+     - 1.47
+   * - 2
+     - 3.59
+     - 2.38
+     - 1.71
+   * - 3
+     - 4.08
+     - 2.70
+     - 1.94
+   * - 4
+     - 4.57
+     - 3.02
+     - 2.18
+   * - 5
+     - 5.07
+     - 3.35
+     - 2.41
+   * - 6
+     - 5.54
+     - 3.66
+     - 2.64
+   * - 7
+     - 5.97
+     - 3.94
+     - 2.83
+
 Lockup latches
 --------------
 

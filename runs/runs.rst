@@ -282,3 +282,23 @@ that the run did not reach the stage that gives the figure.
      - not routed
      - not recorded
      - `top constraints, pins and route-7 <2026-12-22-top-constraints-and-pins.rst>`__
+   * - route-9
+     - fqa_top
+     - on the partition's route-9 views; to GDS and views
+     - +58.0
+     - 0
+     - +6.2 at FF
+     - 0
+     - 0 (router)
+     - 4,216.2
+     - `top route-9 and its sign-off <2026-12-23-top-route-9.rst>`__
+   * - signoff-10
+     - fqa_top
+     - whole sign-off run on route-9, SIGNOFF FAIL (shift setup -3.25 ns from the constraints, shift hold -93.4 ps, clock slew 72.0 ps at TT)
+     - -3,254.1 (shift)
+     - not recorded
+     - -93.4 at SS (shift)
+     - 0
+     - 0
+     - 4,216.2
+     - `top route-9 and its sign-off <2026-12-23-top-route-9.rst>`__
