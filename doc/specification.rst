@@ -896,6 +896,54 @@ loads sets the drop. Sign-off measures the functional drop at each level, and a
 project script measures the shift drop and the combined drop at 1.25 times the heavier
 load, with the same grid model and the same per-instance power as sign-off in func.
 
+The routed levels give the static drops below at 1x, from make ir-routed on the
+partition's route-9 and the top's route-9 (commit a7558c3). Func takes each instance's
+power from the workload as each level's sign-off run reports it, and shift the
+random-fill load. The top's figures include the partitions' current and feed the grid
+from the bumps, so they read higher than sign-off's own check, which feeds the M9 pins
+everywhere (0.78% and 0.77% in func, signoff-11). The partition's sign-off reads the
+same as the script (signoff-9). All figures rest on the specification's SRAM power and
+are estimates.
+
+.. list-table:: Static IR drop at 1x (VDD / VSS)
+   :header-rows: 1
+   :widths: 16 10 14 14 14 32
+
+   * - level
+     - mode
+     - power (mW)
+     - current (mA)
+     - drop (%)
+     - worst node (um)
+   * - fqa_lane_pair
+     - func
+     - 29.2
+     - 41.7
+     - 0.310 / 0.259
+     - clock buffers at (77.4, 30.8) / (76.8, 30.5)
+   * - fqa_lane_pair
+     - shift
+     - 2.7
+     - 3.9
+     - 0.064 / 0.047
+     - (81.5, 64.8) / (83.2, 57.5)
+   * - fqa_top
+     - func
+     - 134.3
+     - 191.8
+     - 1.314 / 1.311
+     - partition 3 at (525.7, 60.0) / (525.7, 59.6)
+   * - fqa_top
+     - shift
+     - 14.5
+     - 20.7
+     - 0.142 / 0.194
+     - (31.3, 112.9) / (1.9, 11.1)
+
+Func is the heavier load at both levels. With the two levels' drops added at 1.25
+times it, the block reads 2.03% on VDD and 1.96% on VSS against 3%. The VDD drop maps
+of both levels in func are among the runs' pictures.
+
 Timing budgets
 ==============
 

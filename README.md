@@ -11,40 +11,42 @@ counters, an AXI4-Lite register file and clock, reset and scan control. The bloc
 
 ![fqa_top routed](runs/pictures/fqa_top_routed.png)
 
-The design is **not signed off**. The partition was resized to 53% utilization
-(116.64 x 99.90 um) from the growth that its first routed run measured. Its route-9,
-with M5 strap pairs laid out for each stretch of rows between SRAM halos, ends SIGNOFF PASS (signoff-9: setup +9.5 ps at SS, hold +6.7 ps at FF, IR 0.31% / 0.26% against 0.6%, 11,652 um2).
-The top has not been routed on the resized partition: its route-7 was stopped in the
-clock tree's fast-corner hold repair, which did not finish its first iteration in an
-hour ([record](runs/2026-12-22-top-constraints-and-pins.rst)). The top's latest whole
-sign-off run (signoff-4, on route-4, built on the 120.96 um partition) ended SIGNOFF
-FAIL, and its shift hold miss there came from the constraints, which are now fixed.
+The design is **not signed off**. The partition is: its route-9 ends SIGNOFF PASS
+(signoff-9: setup +9.5 ps at SS, hold +6.7 ps at FF, IR 0.31% / 0.26% against 0.6%,
+11,652 um2). The top's route-9, built on the partition's route-9 views, is routed to
+GDS and views with 0 router violations ([record](runs/2026-12-23-top-route-9.rst)). Its
+sign-off passes DRC, LVS, grid, IR, routing, power, electrical and the levels, and
+misses shift hold by 93.4 ps at SS at partition 1's scan inputs, which are timed from
+the partition's clock pin, and clock slew at TT (72.0 ps against 60 ps at 11 pins).
+Flat timing misses func hold at FF by 8.4 ps at partition 0's descriptor inputs. Each
+miss is listed in `signoff/pending`.
 
 The RTL is frozen at commit 23f2f41 (see below). The figures below come from the
 runs named in [runs/runs.rst](runs/runs.rst): the partition's route-9 and signoff-9 on
-commit 18c1df1, the top's route-4 and signoff-4 on commit 0439e17, and the testbench
-figures on commit 195ac95.
+commit 18c1df1, the top's route-9 on commit 3b6acce with signoff-10 on that commit and
+signoff-11 on commit a7558c3 (constraints only), and the testbench figures on commit
+195ac95.
 
 ## Targets and results
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| clock | 1.176 ns at SS, 35 ps setup and 10 ps hold uncertainty, 5% OCV | partition: setup +9.5 ps at SS, hold +6.7 ps at FF, func and shift; top: setup +19.7 ps at SS, func hold +8.8 ps at FF, shift hold -188 ps at SS at the descriptor inputs of partitions 1 to 3 under the earlier constraints | signoff-9; signoff-4 (top) | partition met; top open |
+| clock | 1.176 ns at SS, 35 ps setup and 10 ps hold uncertainty, 5% OCV | partition: setup +9.5 ps at SS, hold +6.7 ps at FF, func and shift; top (route-9): func setup +643.4 ps at SS on the top's own group shown first in the report, worst func hold +11.2 ps at FF, shift hold -93.4 ps at SS at partition 1's scan inputs; flat timing: func hold -8.4 ps at FF | signoff-9; signoff-10 and signoff-11 (top); make flat-timing | partition met; top open |
 | throughput | 1 decision per cycle per lane | 1.0000 (lowest lane, workload run) | testbench, workload | met on RTL |
 | admission latency | at most 7 cycles | 6 cycles (decision at the port from edge a+5) | testbench, every run | met on RTL |
 | round broadcast | all eight copies within 5 cycles | written at edge 5 after the report's acceptance | testbench, drain run | met on RTL |
-| cells | about 98,000 (21,000 a partition, 14,000 top) | 104,848 synthesized (19,489 a partition, 26,894 top); placed 22,410 a partition (route-9) and 30,950 top (route-4) | synthesis, routed databases | recorded |
+| cells | about 98,000 (21,000 a partition, 14,000 top) | 104,848 synthesized (19,489 a partition, 26,894 top); placed 22,410 a partition (route-9) and 31,100 top (route-9) | synthesis, routed databases | recorded |
 | SRAM macros | 48 | 48 (WAYS 4) | synthesis | met |
-| SLVT share | at most 25% of cells | 10.6% (partition, route-9), 8.8% (top, route-4), routed | make check-routed | met |
+| SLVT share | at most 25% of cells | 10.6% (partition, route-9), 8.7% (top, route-9), routed | make check-routed | met |
 | partition utilization | 53% | 0.532 routed, 0.531 placed (projected) | make check-routed, CI floorplan check | met within one point |
 | channels | at most 10 um | 8.64 um | floorplan | met |
-| outline | 5:1 strip; at most 11,660 um2 (partition) and 67,500 um2 (top) | partition 116.64 x 99.90 um, 11,652 um2; top floorplan 584.064 x 115.56 um (5.05:1), 67,494 um2 | signoff-9; top floorplan of route-7 | partition met; top not signed |
-| routing layers | partitions M1-M6, top M1-M7, M8-M9 grid only | partition within M2-M6, 0 router violations (signoff-9); top within its layers on route-4 | signoff | partition met |
-| static IR drop | 3% at 1.25 times the heavier load | partition at 1x, func workload: 0.31% (VDD) / 0.26% (VSS) against its 0.6% share; top 0.94% / 0.91% against 1.8% on route-4; combined figure not read with the workload load | signoff-9, signoff-4 | partition met; combined open |
+| outline | 5:1 strip; at most 11,660 um2 (partition) and 67,500 um2 (top) | partition 116.64 x 99.90 um, 11,652 um2; top 584.064 x 115.56 um (5.05:1), 67,494 um2 | signoff-9, signoff-10 (goals) | met |
+| routing layers | partitions M1-M6, top M1-M7, M8-M9 grid only | partition within M2-M6, 0 router violations (signoff-9); top within M2-M7, 0 router violations (signoff-10) | signoff | met |
+| static IR drop | 3% at 1.25 times the heavier load | partition at 1x, func workload: 0.31% (VDD) / 0.26% (VSS) against its 0.6% share; top 0.78% / 0.77% against 1.8% (route-9, sign-off's own check), 1.31% / 1.31% fed from the bumps; the block, levels added at 1.25 times the heavier (func) load: 2.03% / 1.96% against 3%; shift 0.06% / 0.05% (partition) and 0.14% / 0.19% (top) at 1x | signoff-9, signoff-11, make ir-routed | met (estimates: SRAM power from the specification) |
 | port budgets | 530 ps, 590 ps, 470 ps, 1,100 ps, 4 ns | in the SDC; sign-off sdc check passes (partition signoff-9, top early run on this commit) | signoff | passes |
-| hold, lockup latches, hold buffers, chain balance | both modes and corners, under 8%, within 10% | partition hold +6.7 ps at FF in both modes; no chain crosses a phase, so no lockup latch; hold buffers 4.8% (partition, route-9), 4.6% (top, route-4); partition chains of 454 to 455 flops, 0.2% off the mean | signoff-9, make check-routed | partition met; top open |
-| scan shift | every chain shifts | the partition's 8 chains shift a random pattern with random functional inputs (route-8 netlist); the block's 42 chains last shifted on route-4 | make scan-shift | partition met; top not run |
-| pins | descriptors north over their lanes, decisions and drain south, clk south middle, AXI and scan west | every group on its edge and lane on the top's floorplan of route-7 (39 lane pins had been misplaced before) | scripts/pin_map.py | met on the floorplan |
+| hold, lockup latches, hold buffers, chain balance | both modes and corners, under 8%, within 10% | partition hold +6.7 ps at FF in both modes; no chain crosses a phase, so no lockup latch; hold buffers 4.8% (partition, route-9), 4.8% (top, route-9); the block's 42 chains of 454 to 456 flops, 0.4% off the mean; top shift hold open as in the clock row | signoff-9, signoff-11, make check-routed | partition met; top open |
+| scan shift | every chain shifts | the block's 42 chains shift a random pattern with random functional inputs (route-9 netlists, zero delay); the partition's 8 chains also with the routed delays at SS and FF | make scan-shift, make scan-shift-timed | met; the block with delays not run |
+| pins | descriptors north over their lanes, decisions and drain south, clk south middle, AXI and scan west | every group on its edge and lane in the top's abstract, 1,123 pins | make check-pins (route-9) | met |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 100% branches, 27 of 30 mutants (partition, signoff-9); survivors listed in [runs](runs/2026-12-21-mutants.rst) | make ci, signoff | met |
 | control outputs after reset | none unknown | none unknown from the eighth cycle (Icarus, four-state) | make check-fourstate | met on RTL |
 
@@ -53,7 +55,7 @@ figures on commit 195ac95.
 | level | outline | SRAMs | picture |
 |---|---|---|---|
 | fqa_lane_pair | 116.64 x 99.90 um | 8 fakeregfile_128x64, 2 fakeregfile_64x64 | [routed](runs/pictures/fqa_lane_pair_routed.png) (route-9), [placed](runs/pictures/fqa_lane_pair_placed.png) (route-2) |
-| fqa_top | 584.064 x 115.56 um (601.344 um on route-4) | 8 fakeregfile_64x64, 4 fqa_lane_pair | [routed](runs/pictures/fqa_top_routed.png) and [placed](runs/pictures/fqa_top_placed.png) (route-4), [pins](runs/pictures/fqa_top_pins.png) (route-7 floorplan) |
+| fqa_top | 584.064 x 115.56 um | 8 fakeregfile_64x64, 4 fqa_lane_pair | [routed](runs/pictures/fqa_top_routed.png) and [pins](runs/pictures/fqa_top_pins.png) (route-9), [placed](runs/pictures/fqa_top_placed.png) (route-4, 601.344 um wide) |
 
 ## Building and testing
 
@@ -61,9 +63,9 @@ The project needs the tools of the `chip` machine: Yosys with read_slang, OpenRO
 OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Icarus Verilog, KLayout and
 the ASAP7 platform. Sign-off is the installed `signoff` command, configured in
 `signoff/fqa_lane_pair.toml` and `signoff/fqa_top.toml`; only its SIGNOFF PASS counts as
-signed off. Its one item that the command itself gets wrong stands in
-`signoff/pending` as a row whose reason starts with 'tool:', with the project's own
-figure that stands in. Sign-off reads the SRAMs' Liberty from run-time copies without
+signed off. An item that the command itself got wrong would stand in `signoff/pending`
+as a row whose reason starts with 'tool:', with the project's own figure beside it;
+no such row stands now. Sign-off reads the SRAMs' Liberty from run-time copies without
 the kit's placeholder power (`scripts/macro_liberty.py`, made by the Makefile), since
 the specification counts each SRAM's power in its place.
 
@@ -73,6 +75,7 @@ the specification counts each SRAM's power in its place.
 | `make signoff` | both levels from a clean checkout to GDS and views, the whole `signoff` run of each, then the project's own checks below (several hours) |
 | `make gds views LEVEL=fqa_lane_pair` | a level through synthesis, floorplan, grid, scan, placement, chains, clock tree, routing, post-route repair, fill, GDS and the hand-off views (also `LEVEL=fqa_top`) |
 | `make scan-shift` | shifts a random pattern through every chain of both routed netlists with the staggered phases (Icarus), and a broken chain that must fail |
+| `make scan-shift-timed` | the partition's chains with the routed netlist's cell and wire delays from an SDF at SS and FF, and a flop clocked a quarter period late that must fail (about 50 minutes) |
 | `make flat-timing` | the whole block flat in OpenSTA, both netlists with their parasitics, func and shift at SS and FF, and a bad SDC that must fail |
 | `make check-routed` | SLVT share, partition utilization, channels, hold-buffer area and chain balance on the routed databases, and a bad input that must fail |
 | `make ir-routed` | static IR drop of both routed levels in func (the workload's per-instance power from each level's sign-off run, so it runs after `signoff`) and shift, and the block's drop at 1.25 times the heavier load of each level |
@@ -109,14 +112,21 @@ failing test, and is recorded in `runs/`.
 Every item that a check misses stands in `signoff/pending` with its figure and cause,
 the command's checks as `LEVEL:check` and the project's own checks by name. In short:
 
-- The top must be built again on the partition's route-9 views and signed off. Its
-  fast-corner hold repair after the tree did not finish its first iteration in an
-  hour on route-7, so that stage needs a shorter path first.
-- The top's slew at 6 pins on route-4, which the flow's own extraction reads as clean,
-  has no cause yet.
-- Flat timing, the boundary comparison, the phase arrivals, the block's scan shift and
-  the combined IR figure wait for the routed top.
+- The top's shift hold at partition 1's scan inputs (-93.4 ps at SS), timed from the
+  partition's clock pin where the partitions are timing models. Flat timing reads
+  every shift hold path at +24.2 ps or better.
+- The top's clock slew at TT (72.0 ps against 60 ps at 11 clock pins of one leaf).
+- Flat timing's func hold at FF (-8.4 ps at partition 0's descriptor inputs), whose
+  reference is 16.0 ps earlier than the one that the flow and sign-off use.
+- The boundary comparison of the partitions' views against flat timing, where the
+  record of the top's route-9 does not give it.
+- The timed scan shift of the whole block: the partition passes at SS and FF, the
+  block has not finished a run.
+- `make signoff` has not yet run from a clean checkout.
 
-The partition is signed off on route-9 (signoff-9, SIGNOFF PASS). Its hold at FF (+6.7 ps) is 1.0 ps thinner than route-6's, which the post-route stage's 12 ps hold margin did not keep, and its mutant score is 27 of 30 on this draw.
+The partition's hold at FF (+6.7 ps) is 1.0 ps thinner than route-6's, which the
+post-route stage's 12 ps hold margin did not keep, and its mutant score is 27 of 30 on
+this draw. The top's hold repair after the tree holds test_mode at 0 for run time (see
+the record).
 
 The figures of this README come from the runs of the commits named at its top.
