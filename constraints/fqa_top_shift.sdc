@@ -13,6 +13,8 @@ create_generated_clock -name scan_clk_p2 -source [get_ports scan_clk] -divide_by
   [get_pins {u_clock_control.g_phase\[2\].u_capture_gate.u_cell/GCLK}]
 create_generated_clock -name scan_clk_p3 -source [get_ports scan_clk] -divide_by 1 -invert \
   [get_pins {u_clock_control.g_phase\[3\].u_capture_gate.u_cell/GCLK}]
+# the functional inputs' own clock, without latency (see functional ports)
+create_clock -name scan_inputs -period 10000
 
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -85,8 +87,8 @@ foreach phase {0 1 2 3} {
 # during shift, whatever the neighbouring blocks drive on it. Each input is therefore
 # bounded like an asynchronous one, on the phase of the registers behind it: the bound
 # keeps the wire to the input register within the scan budget, and hold, which nothing
-# samples, is not timed. The input delay is declared to include the phase's latency,
-# because otherwise the latency up to the phase's capture gate or its registers enters
+# samples, is not timed. The inputs are launched by a virtual clock without latency,
+# because a phase's latency up to its capture gate or its registers would otherwise enter
 # the input delay, where -ignore_clock_latency leaves it (7.0 ns to partition 3's clock
 # pin at SS). The
 # flat timing check shows that every path from these inputs ends on a D pin whose flop
@@ -108,7 +110,7 @@ foreach phase {0 1 2 3} {
     }
   }
   set outside [dict get $phase_references $phase]
-  set_input_delay -clock scan_clk_p$phase -source_latency_included -network_latency_included 0 $lane_inputs
+  set_input_delay -clock scan_inputs 0 $lane_inputs
   lappend functional_inputs {*}$lane_inputs
   set_output_delay {*}$outside -max 4000 $lane_outputs
   set_output_delay {*}$outside -min 0 $lane_outputs
@@ -116,7 +118,7 @@ foreach phase {0 1 2 3} {
 set p0_outside [dict get $phase_references 0]
 set top_inputs [get_ports -filter "direction == input" {drain_valid drain_queue* s_axi_*}]
 set top_outputs [get_ports -filter "direction == output" {drain_ready s_axi_*}]
-set_input_delay -clock scan_clk_p0 -source_latency_included -network_latency_included 0 $top_inputs
+set_input_delay -clock scan_inputs 0 $top_inputs
 lappend functional_inputs {*}$top_inputs
 # no register samples a functional input in shift: a bound within the scan budget, no hold
 set_max_delay 4000 -ignore_clock_latency -from $functional_inputs

@@ -136,7 +136,49 @@ Clock slew at TT
    net again, clock nets included, after taking their non-default rule off, which may
    have cost the leaves their wider spacing. Not confirmed, and listed.
 
-The second whole run on the fixed constraints is signoff-11 (see the runs table).
+Signoff-11, the second whole run (``-j 12``, commit a7558c3, constraints changed only),
+passed slack's setup in both modes (worst +61.9 ps), electrical and levels, and ended
+SIGNOFF FAIL, 26 passed:
+
+::
+
+   fail read/shift: constraints/fqa_top_shift.sdc:111 ...: -source_latency_included and -network_latency_included are not supported
+
+The functional inputs are now launched by a virtual clock without latency
+(scan_inputs), which says the same thing in options that sign-off reads. With it,
+flat shift timing at SS passes (setup +407.8 ps, hold +24.2 ps) and ``signoff run
+--only sdc,slack,constrained,exceptions`` gave the slack results below. No whole run
+has been made on it yet.
+
+::
+
+   OPEN  slack        33 of 36 items passed, 137 s
+           fail hold/shift/SS: -0.093396 ns (at least 0), scan_in[9] to u_pair1/scan_in[1]; 9 of 9839 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-10
+     - signoff-11
+   * - setup, worst of both modes (ps)
+     - -3,254.1 (shift, constraints)
+     - +61.9
+   * - shift hold at SS (ps)
+     - -93.4
+     - -93.4
+   * - slew over 0.32 ns
+     - none (worst 0.297 ns)
+     - none
+   * - clock slew at TT (ps)
+     - 72.0 at 11 pins
+     - 72.0 at 11 pins
+   * - top IR at 1x, func (VDD / VSS)
+     - 0.78% / 0.77%
+     - 0.78% / 0.77%
+   * - checks passed
+     - 25
+     - 26
 
 Project checks
 ==============
@@ -163,6 +205,10 @@ Project checks
        partition 0's input registers, where flat timing's reference is 16.0 ps earlier
        than the top's own registers' mean (listed)
 
-Not run on this layout: the timed scan shift of the whole block at FF (the SS run was
-still going when this record was written), and make ir-routed, boundary-timing and
-phase-arrivals, whose results, where reached, are in the runs table.
+make ir-routed gives the block 2.03% (VDD) and 1.96% (VSS) at 1.25 times the func
+load, levels added, against 3%. make phase-arrivals passes at SS, TT and FF (reset tap
+2.70 ns at TT, tap step 0.32 ns), and fails as it must with tap 0 as the reset tap.
+Flat timing of shift passes at SS (setup +407.8 ps, hold +24.2 ps, all 19,083 SI pins
+timed) and FF (hold +6.2 ps). Not finished on this layout: the boundary comparison
+(both views ran and passed their own checks, the comparison had not printed when this
+record was written) and the timed scan shift of the whole block.

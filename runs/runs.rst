@@ -302,3 +302,13 @@ that the run did not reach the stage that gives the figure.
      - 0
      - 4,216.2
      - `top route-9 and its sign-off <2026-12-23-top-route-9.rst>`__
+   * - signoff-11
+     - fqa_top
+     - whole sign-off run on route-9 with the shift inputs' latency declared included, SIGNOFF FAIL (sdc: those options are not supported; shift hold -93.4 ps; clock slew 72.0 ps at TT)
+     - +61.9
+     - not recorded
+     - -93.4 at SS (shift)
+     - 0
+     - 0
+     - 4,216.2
+     - `top route-9 and its sign-off <2026-12-23-top-route-9.rst>`__

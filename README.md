@@ -15,9 +15,12 @@ The design is **not signed off**. The partition is: its route-9 ends SIGNOFF PAS
 (signoff-9: setup +9.5 ps at SS, hold +6.7 ps at FF, IR 0.31% / 0.26% against 0.6%,
 11,652 um2). The top's route-9, built on the partition's route-9 views, is routed to
 GDS and views with 0 router violations ([record](runs/2026-12-23-top-route-9.rst)). Its
-sign-off passes DRC, LVS, grid, IR, routing, power, electrical and the levels, and
-misses shift hold by 93.4 ps at SS at partition 1's scan inputs, which are timed from
-the partition's clock pin, and clock slew at TT (72.0 ps against 60 ps at 11 pins).
+latest whole sign-off run (signoff-11) passes DRC, LVS, grid, IR, routing, power,
+electrical, the levels and setup in both modes. It misses shift hold by 93.4 ps at SS
+at partition 1's scan inputs, which are timed from the partition's clock pin, and clock
+slew at TT (72.0 ps against 60 ps at 11 pins), and its sdc check rejected two
+set_input_delay options of the shift constraints. Those are now replaced by a virtual
+clock, which only a partial run (sdc, slack, constrained, exceptions) has read.
 Flat timing misses func hold at FF by 8.4 ps at partition 0's descriptor inputs. Each
 miss is listed in `signoff/pending`.
 
