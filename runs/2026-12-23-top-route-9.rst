@@ -147,8 +147,9 @@ SIGNOFF FAIL, 26 passed:
 The functional inputs are now launched by a virtual clock without latency
 (scan_inputs), which says the same thing in options that sign-off reads. With it,
 flat shift timing at SS passes (setup +407.8 ps, hold +24.2 ps) and ``signoff run
---only sdc,slack,constrained,exceptions`` gave the slack results below. No whole run
-has been made on it yet.
+--only sdc,slack,constrained,exceptions`` gave the slack results below. The early run
+on the top's netlist passes sdc (22 of 22), constrained and exceptions with it. No whole
+run has been made on it yet.
 
 ::
 

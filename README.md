@@ -20,7 +20,7 @@ electrical, the levels and setup in both modes. It misses shift hold by 93.4 ps 
 at partition 1's scan inputs, which are timed from the partition's clock pin, and clock
 slew at TT (72.0 ps against 60 ps at 11 pins), and its sdc check rejected two
 set_input_delay options of the shift constraints. Those are now replaced by a virtual
-clock, which only a partial run (sdc, slack, constrained, exceptions) has read.
+clock, which the early run's sdc check passes and which no whole run has read yet.
 Flat timing misses func hold at FF by 8.4 ps at partition 0's descriptor inputs. Each
 miss is listed in `signoff/pending`.
 
