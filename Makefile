@@ -8,7 +8,7 @@ HASHES := build/flow_hash
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
 .SECONDEXPANSION:
-.PHONY: synth floorplan pdn ir scan global_place place chains cts global_route route eco final gds views ci-flow check-floorplan check-constraints check-cases FORCE \
+.PHONY: synth floorplan pdn ir scan global_place place chains cts global_route route eco fix final gds views ci-flow check-floorplan check-constraints check-cases FORCE \
 	ir-routed scan-shift scan-shift-timed flat-timing check-routed phase-arrivals scan-chain-table boundary-timing check-pins signoff signoff-pair signoff-top
 
 # content hashes
@@ -96,7 +96,12 @@ $(eval $(call stage,routed.odb,$(BUILD)/global_route.odb flow/detail_route.tcl,f
 # a level's own post-route script, where it has one, wraps the common one
 eco_script = $(or $(wildcard flow/$(LEVEL)/eco.tcl),flow/eco.tcl)
 $(eval $(call stage,eco.odb,$(BUILD)/routed.odb flow/eco.tcl $(wildcard flow/$(LEVEL)/eco.tcl) constraints/$(LEVEL)_func.sdc,$(eco_script)))
-$(eval $(call stage,final.odb,$(BUILD)/eco.odb flow/final.tcl constraints/$(LEVEL)_func.sdc,flow/final.tcl))
+# a level's last repairs on the routed database, where it has them, come before the hand-off
+fix_script = $(wildcard flow/$(LEVEL)/fix.tcl)
+final_from = $(if $(fix_script),fix,eco)
+$(if $(fix_script),$(eval $(call stage,fix.odb,$(BUILD)/eco.odb $(fix_script) constraints/$(LEVEL)_func.sdc,$(fix_script))))
+$(eval $(call stage,final.odb,$(BUILD)/$(final_from).odb flow/final.tcl constraints/$(LEVEL)_func.sdc,flow/final.tcl))
+$(BUILD)/final.odb: export FINAL_FROM := $(final_from)
 
 # hold at the fast corner, in a session of its own after each repair at the slow corner
 $(BUILD)/cts.odb: export HOLD_FROM := cts_slow
@@ -169,6 +174,7 @@ cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
+fix: $(BUILD)/$(final_from).odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(addprefix $(BUILD)/views/$(LEVEL),.lef _slow.lib _typical.lib _fast.lib .spef .gds .v _scan_chains.def _func.sdc _shift.sdc)

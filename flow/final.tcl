@@ -1,6 +1,7 @@
 set corners {slow}
 source [file dirname [info script]]/common.tcl
-load_design eco
+# the last stage before the hand-off: eco, or a level's own fix stage (Makefile's final_from)
+load_design $::env(FINAL_FROM)
 
 set block [ord::get_db_block]
 

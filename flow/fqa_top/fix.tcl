@@ -1,0 +1,323 @@
+# Last repairs of the top on its routed database, each against a figure that sign-off or
+# flat timing reads on route-9 (signoff-11):
+#   clock slew 72.0 ps at TT at 11 clock pins of one leaf, whose 30 registers lie in two
+#     groups 14 um apart, the far one reached over M2 and M3;
+#   shift hold -93.4 ps at SS at partition 1's scan inputs, which the shift constraints
+#     time from the partition's clock pin (the phase has no register at the top);
+#   flat func hold -8.4 ps at FF on descriptor inputs of partition 0, since flat timing
+#     takes the port reference 16.0 ps earlier than the top's own registers.
+# Only the cells that the repairs add or resize move.
+set corners {slow typical fast}
+
+# settings (here, not in settings.tcl, which every stage of the top reads)
+# flat timing's port reference at FF lies 16.0 ps before the top's, and a partition loses
+# about 4 ps more inside the flat block
+set fix_input_hold_offset 20
+set fix_scan_hold_offset 20
+# the new buffers are timed on estimated wires until they are routed
+set fix_hold_margin 8
+# 5 ps under sign-off's 60 ps at TT
+set fix_clock_slew 55
+
+source [file dirname [info script]]/../common.tcl
+read_db $build/eco.odb
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+set block [ord::get_db_block]
+
+# repair constraints
+# the func constraints with two changes, written beside the reports:
+# - the inputs on clk keep their hold 20 ps stricter: flat timing's reference lies 16.0
+#   ps (FF) and 11.8 ps (SS) before the top's, and 4 ps more covers the hold that a
+#   partition loses inside the flat block;
+# - each partition's scan inputs are timed from the partition's clock pin, as the shift
+#   constraints time phases 1 to 3, whose registers lie inside the partitions. With the
+#   reference pin on both sides of the check, clk through the partition's clock mux gives
+#   the same hold check as the phase does, with the same uncertainty and derates. It read
+#   up to 14 ps better than sign-off's shift check once routed (scan_in[20] into partition
+#   2 at SS, -17.6 ps in sign-off), so these inputs keep 20 ps more.
+set source [open $root/constraints/fqa_top_func.sdc]
+set text [read $source]
+close $source
+set clk_inputs {{desc_valid* desc_data*} {drain_valid drain_queue*}}
+foreach ports $clk_inputs {
+  set line "set_input_delay {*}\$clk_outside -min 0 \[get_ports {$ports}\]"
+  set count [regsub -all -- [string map {\[ \\\[ \] \\\] * \\* \{ \\\{ \} \\\} \$ \\\$} $line] $text \
+    [string map [list "-min 0" "-min -$fix_input_hold_offset"] $line] text]
+  if {$count != 1} {
+    error "fix: the func constraints have no line '$line'"
+  }
+}
+set scan_lines {}
+foreach pair {1 2 3} {
+  set ports [get_ports [lmap bit [lsort -integer [lmap b {0 1 2 3 4 5 6 7} {expr {8 * $pair + $b}}]] {format "scan_in\[%d\]" $bit}]]
+  lappend scan_lines "set_input_delay -clock clk -reference_pin \[get_pins u_pair$pair/clk\] -max 530 \[get_ports {[lmap p $ports {get_full_name $p}]}\]"
+  lappend scan_lines "set_input_delay -clock clk -reference_pin \[get_pins u_pair$pair/clk\] -min -$fix_scan_hold_offset \[get_ports {[lmap p $ports {get_full_name $p}]}\]"
+}
+foreach bound {max min} limit {530 0} {
+  set line "set_input_delay {*}\$clk_outside -$bound $limit \[get_ports scan_in*\]"
+  set index [string first $line $text]
+  if {$index < 0} {
+    error "fix: the func constraints have no line '$line'"
+  }
+}
+# the top's own scan inputs (chains 0 to 7 and 32 on) keep the top's reference
+set top_scan_inputs {}
+foreach port [get_ports scan_in*] {
+  regexp {\[(\d+)\]} [get_full_name $port] -> bit
+  if {$bit < 8 || $bit >= 32} {
+    lappend top_scan_inputs "{[get_full_name $port]}"
+  }
+}
+foreach bound {max min} limit {530 0} {
+  set line "set_input_delay {*}\$clk_outside -$bound $limit \[get_ports scan_in*\]"
+  set replacement "set_input_delay {*}\$clk_outside -$bound $limit \[get_ports {[join $top_scan_inputs]}\]"
+  if {$bound eq "min"} {
+    append replacement "\n[join $scan_lines \n]"
+  }
+  set index [string first $line $text]
+  set text [string replace $text $index [expr {$index + [string length $line] - 1}] $replacement]
+}
+set fix_sdc $build/reports/fix.sdc
+set target [open $fix_sdc w]
+puts $target "# written by flow/fqa_top/fix.tcl from constraints/fqa_top_func.sdc, for the repair only"
+puts -nonewline $target $text
+close $target
+set ::clock_tree_built 1
+read_sdc $fix_sdc
+# shift paths get their hold repair with scan_en free. test_mode stays at 0, so that clk
+# alone reaches the partitions' clock pins, which the scan inputs' references name; with
+# it free, scan_clk's phases reach them too, and the reference pin then launches from
+# scan_clk against a capture on clk.
+unset_case_analysis [get_ports scan_en]
+
+# extracted parasitics
+# every corner reads the same extraction, since the kit has one rules file
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/reports/fix_before.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/reports/fix_before.spef
+}
+file delete $build/reports/fix_before.spef
+
+proc report_figures {when} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts "figure fix_setup_${when}_${corner}_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]"
+    puts "figure fix_hold_${when}_${corner}_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]"
+  }
+}
+# the worst slew at a register's clock pin at one corner, with its pin
+proc register_clock_slew {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  return [$vertex slew_scenes_string rise [list [sta::find_scene $corner]] max 0 3]
+}
+proc worst_register_clock_slew {corner} {
+  set worst 0
+  set worst_pin ""
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [register_clock_slew $pin $corner]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
+# the state before the repairs, to find what they change
+set placed_before {}
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [lsort [lmap it [$net getITerms] {$it getName}]]
+  }
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# the resizer's edits report to the global router, which must hold routes by then
+global_route
+
+# clock leaves
+# a leaf with a register clock pin over fix_clock_slew ps at TT is split at the widest gap
+# between its registers in x: the registers beyond the gap get a buffer of the leaf's own
+# master on the leaf's parent net, at their centroid, so their depth stays the same.
+set leaf_corner typical
+lassign [worst_register_clock_slew $leaf_corner] slew pin
+puts "figure fix_clock_slew_before_tt_ps [format %.1f $slew] at $pin"
+set split_leaves {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[register_clock_slew $pin $leaf_corner] <= $fix_clock_slew} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {[lsearch -exact $split_leaves $net] < 0} {
+    lappend split_leaves $net
+  }
+}
+set split_count 0
+foreach net $split_leaves {
+  set driver ""
+  set sinks {}
+  foreach it [$net getITerms] {
+    if {[$it isOutputSignal]} {
+      set driver [$it getInst]
+    } else {
+      lassign [$it getAvgXY] ok x y
+      lappend sinks [list $x $y $it]
+    }
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set gap 0
+  set cut 0
+  for {set i 1} {$i < [llength $sinks]} {incr i} {
+    set step [expr {[lindex $sinks $i 0] - [lindex $sinks [expr {$i - 1}] 0]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut $i
+    }
+  }
+  # the registers on the far side of the gap from the leaf's buffer move
+  lassign [$driver getLocation] dx
+  if {$dx < [lindex $sinks $cut 0]} {
+    set moved [lrange $sinks $cut end]
+  } else {
+    set moved [lrange $sinks 0 [expr {$cut - 1}]]
+  }
+  set parent ""
+  foreach it [$driver getITerms] {
+    if {[$it isInputSignal]} {
+      set parent [$it getNet]
+    }
+  }
+  set name [$driver getName]_split
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set branch [odb::dbNet_create $block [$net getName]_split]
+  $branch setSigType CLOCK
+  set sx 0
+  set sy 0
+  foreach sink $moved {
+    lassign $sink x y it
+    $it disconnect
+    $it connect $branch
+    incr sx $x
+    incr sy $y
+  }
+  set count [llength $moved]
+  $buffer setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+  $buffer setPlacementStatus PLACED
+  foreach it [$buffer getITerms] {
+    set mterm [$it getMTerm]
+    if {[$mterm getSigType] eq "POWER" || [$mterm getSigType] eq "GROUND"} continue
+    if {[$it isOutputSignal]} {
+      $it connect $branch
+    } else {
+      $it connect $parent
+    }
+  }
+  puts "fix: leaf [$net getName] split at a gap of [expr {$gap / 1000.0}] um, $count registers to $name"
+  incr split_count
+}
+global_connect
+puts "figure fix_leaves_split $split_count"
+report_figures before
+# FIX_DRY=1 reports the figures and worst paths before the repairs and stops
+if {[info exists ::env(FIX_DRY)]} {
+  report_checks -path_delay max -format full_clock_expanded -digits 1
+  report_checks -path_delay min -format full_clock_expanded -digits 1
+  exit
+}
+
+# hold
+# repaired to fix_hold_margin against the repair constraints above, keeping setup to 10 ps
+repair_timing -hold -setup_margin 10 -hold_margin $fix_hold_margin
+
+# legalisation
+# the cells that were there before stay where they are; only new and resized cells move
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# what the repairs changed: nets with new pins, and those of new, moved or resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {![dict exists $placed_before $name] || [lrange [dict get $placed_before $name] 0 1] ne $now} {
+    foreach it [$inst getITerms] {
+      set net [$it getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort [lmap it [$net getITerms] {$it getName}]]} {
+    dict set changed $name 1
+  }
+}
+set cells_added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $placed_before [$inst getName]]} {
+    incr cells_added
+  }
+}
+puts "figure fix_cells_added $cells_added"
+puts "figure fix_nets_changed [dict size $changed]"
+global_route -congestion_report_file $build/reports/fix_congestion.rpt
+
+# every signal wire is routed again along the new guides. The router, given the unchanged
+# wires as they stand and guides for the changed nets alone, found 887 nets broken and
+# stopped.
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "figure fix_nets_rerouted $rerouted"
+
+# detailed route
+detailed_route -output_drc $build/reports/fix_drc.rpt -verbose 1
+check_antennas -report_file $build/reports/fix_antennas.txt
+set violations 0
+if {[file exists $build/reports/fix_drc.rpt]} {
+  set report [open $build/reports/fix_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+puts "figure fix_drc_violations $violations"
+
+# the database is written ahead of extraction, which drops the router's patches
+write_db $build/fix.odb
+
+# timing after the repairs, on a new extraction
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/reports/fix_after.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/reports/fix_after.spef
+}
+file delete $build/reports/fix_after.spef
+report_design_area
+report_figures after
+lassign [worst_register_clock_slew $leaf_corner] slew pin
+puts "figure fix_clock_slew_after_tt_ps [format %.1f $slew] at $pin"
