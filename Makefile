@@ -312,12 +312,14 @@ scan-shift:
 	fi
 	@echo "scan shift: fails as it must with one scan input tied low ($$(grep -h '^FAIL chain' build/scan_shift/broken.log | head -1))"
 
-# the partition's chains with the routed netlist's delays at SS and FF; a flop clocked a
-# quarter period late must fail it
+# both levels' chains with the routed netlists' delays at SS and FF (the top takes about
+# 80 minutes a corner); a flop clocked a quarter period late must fail the partition
 scan-shift-timed:
 	@mkdir -p build/scan_shift_timed
 	bash scripts/scan_shift.sh fqa_lane_pair build/scan_shift_timed/fqa_lane_pair_ss ss
 	bash scripts/scan_shift.sh fqa_lane_pair build/scan_shift_timed/fqa_lane_pair_ff ff
+	bash scripts/scan_shift.sh fqa_top build/scan_shift_timed/fqa_top_ss ss
+	bash scripts/scan_shift.sh fqa_top build/scan_shift_timed/fqa_top_ff ff
 	@if bash scripts/scan_shift.sh fqa_lane_pair build/scan_shift_timed/late late ss > build/scan_shift_timed/late.log 2>&1; then \
 		echo "scan shift timed: passed a flop clocked a quarter period late"; exit 1; \
 	fi

@@ -5,8 +5,8 @@ Garganey-FQA design review
 The plan was reviewed before design work by reviewers who had only the requirements
 and the plan, and who worked concrete cases through it. Rows R1 to R12 are the faults
 found then. Rows S1 to S6 are a second set of cases worked through the corrected
-plan, and row S7 was found while the lane was checked against it. Rows C1 to C9 were
-found by reading the first routed levels against the specification. Every fix is in the
+plan, and row S7 was found while the lane was checked against it. Rows C1 to C12 were
+found by reading the routed levels and their runs against the specification. Every fix is in the
 specification, and no requirement was eased. "open" marks a covering test or run that
 does not exist yet.
 
@@ -239,8 +239,11 @@ does not exist yet.
        test_mode at 0 for run time, so its SI paths are repaired on clk and aclk over
        the tree below the muxes that phase 0 also takes, with the 30 ps hold
        uncertainty between the two clocks against 10 ps in shift.
-     - signoff slack in shift mode (open: partition 1's scan inputs miss shift hold
-       by 93.4 ps at SS against the partition's clock pin, and pass in flat timing)
+       The top's fix stage repairs the partitions' scan inputs through an equivalent
+       check on clk, timed from the partition's clock pin.
+     - signoff slack in shift mode (open: after the fix stage 2 scan inputs of
+       partition 2 miss shift hold by 17.6 ps at SS; partition 1's 9 misses of up to
+       93.4 ps are cleared)
    * - C7
      - The stagger rests on the delay line, and only the tap delays at the capture
        gates were measured.
@@ -278,6 +281,16 @@ does not exist yet.
      - The shift also runs with the routed netlist's delays from an SDF at SS and FF.
      - make scan-shift-timed (the partition; the top is open, since Icarus places no
        wire delay across a partition's ports)
+
+   * - C12
+     - Clock slew at TT reached 72.0 ps (at most 60 ps) at 11 registers of one top
+       leaf, whose 30 registers lay in two groups 14.4 um apart, the far one reached
+       over M2 and M3.
+     - medium
+     - The top's fix stage splits every leaf over 55 ps at TT at the widest gap
+       between its registers, with a buffer of the leaf's master on the same parent
+       net, so that the depth stays the same.
+     - signoff clocks (passes after the fix stage; the flow's worst is 38.6 ps)
 
 The same review corrected the S3 loop budget to about 950 ps of logic after OCV and
 uncertainty, and moved the partition's clk and rst_n pins to its south edge, where the

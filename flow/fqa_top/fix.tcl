@@ -11,9 +11,10 @@ set corners {slow typical fast}
 
 # settings (here, not in settings.tcl, which every stage of the top reads)
 # flat timing's port reference at FF lies 16.0 ps before the top's, and a partition loses
-# about 4 ps more inside the flat block
+# about 4 ps more inside the flat block. A second run with 35 ps here and 20 ps more on
+# the scan inputs inserted 499 buffers against 163, left setup at +17.0 ps against +38.2
+# and shift hold at SS at -27.6 ps against -17.6 in sign-off, so these values stand.
 set fix_input_hold_offset 20
-set fix_scan_hold_offset 20
 # the new buffers are timed on estimated wires until they are routed
 set fix_hold_margin 8
 # 5 ps under sign-off's 60 ps at TT
@@ -26,15 +27,14 @@ set block [ord::get_db_block]
 
 # repair constraints
 # the func constraints with two changes, written beside the reports:
-# - the inputs on clk keep their hold 20 ps stricter: flat timing's reference lies 16.0
-#   ps (FF) and 11.8 ps (SS) before the top's, and 4 ps more covers the hold that a
-#   partition loses inside the flat block;
+# - the inputs on clk keep their hold stricter by fix_input_hold_offset, since flat
+#   timing reads their hold worse than the partitions' views do;
 # - each partition's scan inputs are timed from the partition's clock pin, as the shift
 #   constraints time phases 1 to 3, whose registers lie inside the partitions. With the
 #   reference pin on both sides of the check, clk through the partition's clock mux gives
-#   the same hold check as the phase does, with the same uncertainty and derates. It read
-#   up to 14 ps better than sign-off's shift check once routed (scan_in[20] into partition
-#   2 at SS, -17.6 ps in sign-off), so these inputs keep 20 ps more.
+#   the same hold check as the phase does, with the same uncertainty and derates, except
+#   on the inverted phases: partition 2's scan inputs read up to 14 ps better here than in
+#   sign-off's shift check once routed.
 set source [open $root/constraints/fqa_top_func.sdc]
 set text [read $source]
 close $source
@@ -51,7 +51,7 @@ set scan_lines {}
 foreach pair {1 2 3} {
   set ports [get_ports [lmap bit [lsort -integer [lmap b {0 1 2 3 4 5 6 7} {expr {8 * $pair + $b}}]] {format "scan_in\[%d\]" $bit}]]
   lappend scan_lines "set_input_delay -clock clk -reference_pin \[get_pins u_pair$pair/clk\] -max 530 \[get_ports {[lmap p $ports {get_full_name $p}]}\]"
-  lappend scan_lines "set_input_delay -clock clk -reference_pin \[get_pins u_pair$pair/clk\] -min -$fix_scan_hold_offset \[get_ports {[lmap p $ports {get_full_name $p}]}\]"
+  lappend scan_lines "set_input_delay -clock clk -reference_pin \[get_pins u_pair$pair/clk\] -min 0 \[get_ports {[lmap p $ports {get_full_name $p}]}\]"
 }
 foreach bound {max min} limit {530 0} {
   set line "set_input_delay {*}\$clk_outside -$bound $limit \[get_ports scan_in*\]"

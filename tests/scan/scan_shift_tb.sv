@@ -4,6 +4,8 @@ module scan_shift_tb;
   localparam int CHAINS = TOP ? 42 : 8;
   localparam int EXTRA = 64;
   localparam real PERIOD = 10.0;
+  localparam real INPUT_DELAY = 4.0;
+  localparam real OUTPUT_DELAY = 4.0;
 
   logic              clk;
   logic              aclk;
@@ -35,13 +37,17 @@ module scan_shift_tb;
   logic [5:0]        bcast_queue;
   logic [15:0]       bcast_value;
   bit                shifting;
+  wire  [3:0]        phase_clock;
 
   int lengths [CHAINS];
   int phases [CHAINS];
   bit pattern [CHAINS][1024];
-  int counts [CHAINS];
+  int driven [CHAINS];
+  int strobed [CHAINS];
   int errors [CHAINS];
   int unknown [CHAINS];
+  int edges [4];
+  realtime rise_times [1024];
 
   if (TOP) begin : g_top
     fqa_top dut (
@@ -82,6 +88,9 @@ module scan_shift_tb;
       .scan_in       (scan_in),
       .scan_out      (scan_out)
     );
+
+    // phases at the partitions' clock pins, the top's own chains shifting on p0
+    assign phase_clock = {dut.u_pair3.clk, dut.u_pair2.clk, dut.u_pair1.clk, dut.u_pair0.clk};
 `ifdef SCAN_SDF
     // the cells and inner wires of each partition come from a file of their own
     initial begin
@@ -111,6 +120,8 @@ module scan_shift_tb;
       .scan_in     (scan_in),
       .scan_out    (scan_out)
     );
+
+    assign phase_clock = {4{scan_clk}};
 `ifdef SCAN_SDF
     initial $sdf_annotate("timing.sdf", dut);
 `endif
@@ -188,41 +199,11 @@ module scan_shift_tb;
 
 `ifdef SCAN_SDF
   // scan output latency
-  // every change of a scan output is timed from the scan clock's last rising edge, which
-  // puts chains on p2 and p3 half a period later than their own phase
-  realtime last_rise;
+  // every change of a scan output is timed from the scan clock's rising edge in the cycle
+  // of its phase's last rise, as OpenSTA times it from scan_clk
   realtime latency_min [CHAINS];
   realtime latency_max [CHAINS];
   int changes [CHAINS];
-
-  always @(posedge scan_clk) last_rise = $realtime;
-
-  // partition clock arrivals
-  // every rise of a partition's clock port is timed in the same way, from the scan
-  // clock's last rising edge
-  if (TOP) begin : g_clock
-    wire [3:0] pair_clk = {g_top.dut.u_pair3.clk, g_top.dut.u_pair2.clk, g_top.dut.u_pair1.clk,
-                           g_top.dut.u_pair0.clk};
-
-    for (genvar pair = 0; pair < 4; pair++) begin : g_pair
-      realtime arrival_min = 1.0e9;
-      realtime arrival_max = 0.0;
-      int rises = 0;
-
-      always @(posedge pair_clk[pair]) begin
-        if (shifting) begin
-          realtime arrival;
-          arrival = ($realtime - last_rise) * 1000.0;
-          arrival_min = arrival < arrival_min ? arrival : arrival_min;
-          arrival_max = arrival > arrival_max ? arrival : arrival_max;
-          rises++;
-        end
-      end
-
-      final $display("clock pair %0d rises %0d min %0.1f max %0.1f ps", pair, rises, arrival_min,
-        arrival_max);
-    end
-  end
 
   for (genvar chain = 0; chain < CHAINS; chain++) begin : g_latency
     initial begin
@@ -231,20 +212,50 @@ module scan_shift_tb;
       changes[chain] = 0;
     end
     always @(scan_out[chain]) begin
-      if (shifting) begin
+      if (shifting && edges[phases[chain]] > 0) begin
         realtime latency;
-        latency = ($realtime - last_rise) * 1000.0;
+        latency = ($realtime - rise_times[edges[phases[chain]] - 1]) * 1000.0;
         latency_min[chain] = latency < latency_min[chain] ? latency : latency_min[chain];
         latency_max[chain] = latency > latency_max[chain] ? latency : latency_max[chain];
         changes[chain]++;
       end
     end
   end
+
+  // partition clock arrivals
+  realtime arrival_min [4];
+  realtime arrival_max [4];
+
+  initial begin
+    for (int phase = 0; phase < 4; phase++) begin
+      arrival_min[phase] = 1.0e9;
+      arrival_max[phase] = 0.0;
+    end
+  end
 `endif
 
+  // drive and strobe
+  // each chain is driven 4 ns after its own phase's edge and strobed 4 ns before the next,
+  // as the tester does, because the delay between phases changes with the corner and the tap
+  for (genvar phase = 0; phase < 4; phase++) begin : g_phase
+    always @(posedge phase_clock[phase]) begin
+      if (shifting) begin
+        edges[phase]++;
+`ifdef SCAN_SDF
+        begin
+          realtime arrival;
+          arrival = ($realtime - rise_times[edges[phase] - 1]) * 1000.0;
+          arrival_min[phase] = arrival < arrival_min[phase] ? arrival : arrival_min[phase];
+          arrival_max[phase] = arrival > arrival_max[phase] ? arrival : arrival_max[phase];
+        end
+`endif
+        #(INPUT_DELAY) drive(phase);
+        #(PERIOD - INPUT_DELAY - OUTPUT_DELAY) strobe(phase);
+      end
+    end
+  end
+
   // shift
-  // chains on p0 and p1 take and give their bits 5 ns after the scan clock's rising
-  // edge, those on p2 and p3 at the rising edge, as the tester does against each phase
   initial begin
     int longest;
     int cycles;
@@ -266,7 +277,8 @@ module scan_shift_tb;
       phases[chain] = TOP && chain < 32 ? chain / 8 : 0;
       errors[chain] = 0;
       unknown[chain] = 0;
-      counts[chain] = 0;
+      driven[chain] = 0;
+      strobed[chain] = 0;
       if (lengths[chain] <= 0) begin
         $display("FAIL chain %0d has no length", chain);
         $finish;
@@ -286,24 +298,35 @@ module scan_shift_tb;
         $display("shift cycle %0d of %0d", cycle, cycles);
         $fflush;
       end
+      rise_times[cycle] = $realtime;
       scan_clk = 1'b1;
-      step(2);
       #(PERIOD / 2);
       scan_clk = 1'b0;
-      step(0);
       #(PERIOD / 2);
     end
 
+    // last strobes of the late phases
+    #(2 * PERIOD);
     shifting = 1'b0;
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (errors[chain] != 0 || unknown[chain] != 0) begin
+      if (strobed[chain] != cycles || driven[chain] != cycles) begin
+        failed++;
+        $display("FAIL shift of chain %0d phase %0d: %0d bits driven and %0d strobed in %0d cycles",
+          chain, phases[chain], driven[chain], strobed[chain], cycles);
+      end else if (errors[chain] != 0 || unknown[chain] != 0) begin
         failed++;
         $display("FAIL chain %0d length %0d phase %0d: %0d wrong and %0d unknown bits", chain,
           lengths[chain], phases[chain], errors[chain], unknown[chain]);
       end
     end
 `ifdef SCAN_SDF
+    if (TOP) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        $display("clock pair %0d rises %0d min %0.1f max %0.1f ps", pair, edges[pair], arrival_min[pair],
+          arrival_max[pair]);
+      end
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("latency chain %0d phase %0d changes %0d min %0.1f max %0.1f ps", chain, phases[chain],
         changes[chain], latency_min[chain], latency_max[chain]);
@@ -317,24 +340,29 @@ module scan_shift_tb;
     $finish;
   end
 
-  // the chains whose phase is first or last pair of the four sample and drive now
-  task automatic step(int first_phase);
+  task automatic drive(int phase);
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (phases[chain] >= first_phase && phases[chain] < first_phase + 2) begin
+      if (phases[chain] == phase) begin
+        pattern[chain][driven[chain]] = $urandom_range(1);
+        scan_in[chain] = pattern[chain][driven[chain]];
+        driven[chain]++;
+      end
+    end
+  endtask
+
+  task automatic strobe(int phase);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (phases[chain] == phase) begin
         int count;
-        count = counts[chain];
+        count = strobed[chain];
         if (count >= lengths[chain]) begin
-          logic expected;
-          expected = pattern[chain][count - lengths[chain]];
           if (scan_out[chain] === 1'bx || scan_out[chain] === 1'bz) begin
             unknown[chain]++;
-          end else if (scan_out[chain] !== expected) begin
+          end else if (scan_out[chain] !== pattern[chain][count - lengths[chain]]) begin
             errors[chain]++;
           end
         end
-        pattern[chain][count] = $urandom_range(1);
-        scan_in[chain] = pattern[chain][count];
-        counts[chain] = count + 1;
+        strobed[chain] = count + 1;
       end
     end
   endtask
