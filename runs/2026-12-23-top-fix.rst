@@ -108,6 +108,39 @@ the equivalent check does not describe partition 2's inverted phase well enough 
 tightened blindly. fix-1's settings stand in the committed stage, and fix-1's database
 is the one signed as signoff-13.
 
+Timed scan shift of the block
+=============================
+
+The testbench drove and strobed every chain at fixed times after scan_clk. With the
+reset tap at SS, partition 1's phase reaches its clock pin about 4.4 ns after scan_clk
+and its scan outputs change 5.0 to 5.1 ns after it, just past the 5 ns strobe, and
+partition 3's outputs came after the next edge. It now drives each chain's scan input
+4 ns after its own phase's edge and strobes the scan output 4 ns before the next one,
+which are the shift constraints' port delays, and it fails if a chain is not driven and
+strobed once in every cycle. On fix-1's netlists, with all 343,636 interconnect delays
+annotated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - partition clock pins u_pair0 to u_pair3 (ps after scan_clk)
+   * - top, SS
+     - PASS, 42 chains
+     - 248.2, 4441.6, 5433.7, 9714.0 (equal to OpenSTA)
+   * - top, FF
+     - PASS, 42 chains
+     - 137.6, 2027.5, 5263.4, 7176.4 (OpenSTA 136.8, 2024.3, 5262.6, 7164.3)
+   * - top, SS, earlier testbench
+     - FAIL, chains 8 to 15 and 24 to 31
+     - as above
+   * - partition, SS, one flop a quarter period late
+     - FAIL, as it must
+     - 
+
+Only the reset tap (tap 3) was simulated.
+
 Not done
 ========
 

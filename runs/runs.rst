@@ -312,3 +312,33 @@ that the run did not reach the stage that gives the figure.
      - 0
      - 4,216.2
      - `top route-9 and its sign-off <2026-12-23-top-route-9.rst>`__
+   * - signoff-12
+     - fqa_top
+     - whole sign-off run on route-9 with the shift inputs' virtual clock (commit ca2cd2d), SIGNOFF OPEN, 27 passed (sdc passes; open: shift hold -93.4 ps, clock slew 72.0 ps at TT)
+     - +61.9
+     - not recorded
+     - -93.4 at SS (shift)
+     - 0
+     - 0
+     - 4,216.2
+     - `top fix stage <2026-12-23-top-fix.rst>`__
+   * - fix-1
+     - fqa_top
+     - fix stage on route-9 (clock leaves split, 163 hold buffers, every net routed again); kept
+     - +34.9 (flow), +38.2 (sign-off)
+     - 0
+     - -17.6 at SS (shift, sign-off)
+     - 0
+     - 0 (router)
+     - 4,228.6
+     - `top fix stage <2026-12-23-top-fix.rst>`__
+   * - fix-2
+     - fqa_top
+     - fix stage with 35 ps on the clk inputs and 20 ps more on the scan inputs (499 hold buffers); not kept
+     - +13.7 (flow), +17.0 (sign-off)
+     - 0
+     - -27.6 at SS (shift, sign-off)
+     - 0
+     - 0 (router)
+     - not recorded
+     - `top fix stage <2026-12-23-top-fix.rst>`__

@@ -13,43 +13,41 @@ counters, an AXI4-Lite register file and clock, reset and scan control. The bloc
 
 The design is **not signed off**. The partition is: its route-9 ends SIGNOFF PASS
 (signoff-9: setup +9.5 ps at SS, hold +6.7 ps at FF, IR 0.31% / 0.26% against 0.6%,
-11,652 um2). The top's route-9, built on the partition's route-9 views, is routed to
-GDS and views with 0 router violations ([record](runs/2026-12-23-top-route-9.rst)). Its
-latest whole sign-off run (signoff-11) passes DRC, LVS, grid, IR, routing, power,
-electrical, the levels and setup in both modes. It misses shift hold by 93.4 ps at SS
-at partition 1's scan inputs, which are timed from the partition's clock pin, and clock
-slew at TT (72.0 ps against 60 ps at 11 pins), and its sdc check rejected two
-set_input_delay options of the shift constraints. Those are now replaced by a virtual
-clock, which the early run's sdc check passes and which no whole run has read yet.
-Flat timing misses func hold at FF by 8.4 ps at partition 0's descriptor inputs. Each
-miss is listed in `signoff/pending`.
+11,652 um2). The top, built on the partition's route-9 views, is routed to GDS and views
+with 0 router violations, and its last repairs are made by a scripted stage on the
+routed database ([record](runs/2026-12-23-top-fix.rst)). Its latest whole sign-off run
+(signoff-13) passes every check but slack, clocks included. It misses shift hold by
+17.6 ps at SS at 2 scan inputs of partition 2, which are timed from the partition's
+clock pin. Flat timing misses func hold at FF by 11.0 ps at partition 3's descriptor
+inputs, and the partitions' views read better than flat timing by more than 5 ps on
+most boundary pins. Each miss is listed in `signoff/pending`.
 
 The RTL is frozen at commit 23f2f41 (see below). The figures below come from the
 runs named in [runs/runs.rst](runs/runs.rst): the partition's route-9 and signoff-9 on
-commit 18c1df1, the top's route-9 on commit 3b6acce with signoff-10 on that commit and
-signoff-11 on commit a7558c3 (constraints only), and the testbench figures on commit
-195ac95.
+commit 18c1df1, the top's fix-1 database (route-9 and the fix stage, as committed in
+841687e) with signoff-13 and the project's checks on that commit, and the testbench
+figures on commit 195ac95.
 
 ## Targets and results
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| clock | 1.176 ns at SS, 35 ps setup and 10 ps hold uncertainty, 5% OCV | partition: setup +9.5 ps at SS, hold +6.7 ps at FF, func and shift; top (route-9): func setup +643.4 ps at SS on the top's own group shown first in the report, worst func hold +11.2 ps at FF, shift hold -93.4 ps at SS at partition 1's scan inputs; flat timing: func hold -8.4 ps at FF | signoff-9; signoff-10 and signoff-11 (top); make flat-timing | partition met; top open |
+| clock | 1.176 ns at SS, 35 ps setup and 10 ps hold uncertainty, 5% OCV | partition: setup +9.5 ps at SS, hold +6.7 ps at FF, func and shift; top: func setup +38.2 ps at SS, shift hold -17.6 ps at SS at 2 scan inputs of partition 2; flat timing: func hold -11.0 ps at FF, shift hold +26.8 ps at SS | signoff-9; signoff-13 (top); make flat-timing | partition met; top open |
 | throughput | 1 decision per cycle per lane | 1.0000 (lowest lane, workload run) | testbench, workload | met on RTL |
 | admission latency | at most 7 cycles | 6 cycles (decision at the port from edge a+5) | testbench, every run | met on RTL |
 | round broadcast | all eight copies within 5 cycles | written at edge 5 after the report's acceptance | testbench, drain run | met on RTL |
-| cells | about 98,000 (21,000 a partition, 14,000 top) | 104,848 synthesized (19,489 a partition, 26,894 top); placed 22,410 a partition (route-9) and 31,100 top (route-9) | synthesis, routed databases | recorded |
+| cells | about 98,000 (21,000 a partition, 14,000 top) | 104,848 synthesized (19,489 a partition, 26,894 top); placed 22,410 a partition (route-9) and 31,265 top (fix-1) | synthesis, routed databases | recorded |
 | SRAM macros | 48 | 48 (WAYS 4) | synthesis | met |
-| SLVT share | at most 25% of cells | 10.6% (partition, route-9), 8.7% (top, route-9), routed | make check-routed | met |
+| SLVT share | at most 25% of cells | 10.6% (partition, route-9), 8.7% (top, fix-1), routed | make check-routed | met |
 | partition utilization | 53% | 0.532 routed, 0.531 placed (projected) | make check-routed, CI floorplan check | met within one point |
 | channels | at most 10 um | 8.64 um | floorplan | met |
 | outline | 5:1 strip; at most 11,660 um2 (partition) and 67,500 um2 (top) | partition 116.64 x 99.90 um, 11,652 um2; top 584.064 x 115.56 um (5.05:1), 67,494 um2 | signoff-9, signoff-10 (goals) | met |
 | routing layers | partitions M1-M6, top M1-M7, M8-M9 grid only | partition within M2-M6, 0 router violations (signoff-9); top within M2-M7, 0 router violations (signoff-10) | signoff | met |
 | static IR drop | 3% at 1.25 times the heavier load | partition at 1x, func workload: 0.31% (VDD) / 0.26% (VSS) against its 0.6% share; top 0.78% / 0.77% against 1.8% (route-9, sign-off's own check), 1.31% / 1.31% fed from the bumps; the block, levels added at 1.25 times the heavier (func) load: 2.03% / 1.96% against 3%; shift 0.06% / 0.05% (partition) and 0.14% / 0.19% (top) at 1x | signoff-9, signoff-11, make ir-routed | met (estimates: SRAM power from the specification) |
 | port budgets | 530 ps, 590 ps, 470 ps, 1,100 ps, 4 ns | in the SDC; sign-off sdc check passes (partition signoff-9, top early run on this commit) | signoff | passes |
-| hold, lockup latches, hold buffers, chain balance | both modes and corners, under 8%, within 10% | partition hold +6.7 ps at FF in both modes; no chain crosses a phase, so no lockup latch; hold buffers 4.8% (partition, route-9), 4.8% (top, route-9); the block's 42 chains of 454 to 456 flops, 0.4% off the mean; top shift hold open as in the clock row | signoff-9, signoff-11, make check-routed | partition met; top open |
-| scan shift | every chain shifts | the block's 42 chains shift a random pattern with random functional inputs (route-9 netlists, zero delay); the partition's 8 chains also with the routed delays at SS and FF | make scan-shift, make scan-shift-timed | met; the block with delays not run |
-| pins | descriptors north over their lanes, decisions and drain south, clk south middle, AXI and scan west | every group on its edge and lane in the top's abstract, 1,123 pins | make check-pins (route-9) | met |
+| hold, lockup latches, hold buffers, chain balance | both modes and corners, under 8%, within 10% | partition hold +6.7 ps at FF in both modes; no chain crosses a phase, so no lockup latch; hold buffers 4.8% (partition, route-9), 5.1% (top, fix-1); the block's 42 chains of 454 to 456 flops, 0.4% off the mean; top shift hold open as in the clock row | signoff-9, signoff-13, make check-routed | partition met; top open |
+| scan shift | every chain shifts | the block's 42 chains shift a random pattern with random functional inputs, without delays and with the routed netlists' delays at SS and FF (reset tap), each chain driven and strobed against its own phase; the partition's 8 chains alike | make scan-shift, make scan-shift-timed (fix-1 netlists) | met |
+| pins | descriptors north over their lanes, decisions and drain south, clk south middle, AXI and scan west | every group on its edge and lane in the top's abstract, 1,123 pins | make check-pins (fix-1) | met |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 100% branches, 27 of 30 mutants (partition, signoff-9); survivors listed in [runs](runs/2026-12-21-mutants.rst) | make ci, signoff | met |
 | control outputs after reset | none unknown | none unknown from the eighth cycle (Icarus, four-state) | make check-fourstate | met on RTL |
 
@@ -115,16 +113,14 @@ failing test, and is recorded in `runs/`.
 Every item that a check misses stands in `signoff/pending` with its figure and cause,
 the command's checks as `LEVEL:check` and the project's own checks by name. In short:
 
-- The top's shift hold at partition 1's scan inputs (-93.4 ps at SS), timed from the
-  partition's clock pin where the partitions are timing models. Flat timing reads
-  every shift hold path at +24.2 ps or better.
-- The top's clock slew at TT (72.0 ps against 60 ps at 11 clock pins of one leaf).
-- Flat timing's func hold at FF (-8.4 ps at partition 0's descriptor inputs), whose
-  reference is 16.0 ps earlier than the one that the flow and sign-off use.
-- The boundary comparison of the partitions' views against flat timing, where the
-  record of the top's route-9 does not give it.
-- The timed scan shift of the whole block: the partition passes at SS and FF, the
-  block has not finished a run.
+- The top's shift hold at 2 scan inputs of partition 2 (-17.6 ps at SS), timed from
+  the partition's clock pin where the partitions are timing models. The fix stage's
+  equivalent check on clk reads this inverted phase up to 14 ps better than sign-off.
+- Flat timing's func hold at FF (-11.0 ps at partition 3's descriptor inputs), whose
+  registers are clocked 53 ps after flat timing's port reference.
+- The boundary comparison of the partitions' views against flat timing: the views
+  read better by more than 5 ps in most groups, of which the reference offset explains
+  12 to 16 ps.
 - `make signoff` has not yet run from a clean checkout.
 
 The partition's hold at FF (+6.7 ps) is 1.0 ps thinner than route-6's, which the
