@@ -664,8 +664,10 @@ turn, and both edges of p1 get nearly the same delay.
 
 The 3-bit STAGGER_TAP field of TEST_CONTROL selects the tap. It resets to tap 3, the
 tap nearest 2.5 ns at TT. The tap for each part is found at test and written by the
-test program before test. At SS tap 0 and at FF tap 6 come nearest 2.5 ns. Shift
-timing is signed with the tap select free, so every tap is timed.
+test program before test. At the capture gates tap 0 at SS and tap 6 at FF come
+nearest 2.5 ns, and at the registers, which the chains see, taps 0 and 5 (see the
+stagger table below). Shift timing is signed with the tap select free, so every tap is
+timed.
 
 .. list-table:: Tap delays, p0 to p1 at the capture gates, in ns (routed top, extracted wires, mean of rise and fall)
    :header-rows: 1

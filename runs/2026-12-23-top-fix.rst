@@ -83,7 +83,7 @@ Runs
      - -27.6 (2), TT -1.4
    * - clock slew at TT (ps)
      - 72.0
-     - 38.6 (flow)
+     - 34.3 (signoff-13)
      - 38.2 (flow)
    * - flat func hold at FF (ps)
      - -8.4
@@ -106,7 +106,9 @@ fix-2 kept the clk inputs' hold 35 ps stricter and the scan inputs 20 ps stricte
 added three times the buffers, lost 21 ps of setup and made the shift miss worse, so
 the equivalent check does not describe partition 2's inverted phase well enough to be
 tightened blindly. fix-1's settings stand in the committed stage, and fix-1's database
-is the one signed as signoff-13.
+is the one signed as signoff-13 (commit 841687e): SIGNOFF OPEN with 28 checks passed,
+clocks, sdc, DRC and LVS among them, and slack open on the 2 shift hold misses alone.
+Func timing passes at every corner (setup +38.2 ps at SS, hold +8.3 ps at FF).
 
 Timed scan shift of the block
 =============================

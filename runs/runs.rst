@@ -342,3 +342,13 @@ that the run did not reach the stage that gives the figure.
      - 0 (router)
      - not recorded
      - `top fix stage <2026-12-23-top-fix.rst>`__
+   * - signoff-13
+     - fqa_top
+     - whole sign-off run on fix-1 (commit 841687e), SIGNOFF OPEN, 28 passed (clocks pass, worst clock slew 34.3 ps at TT; open: shift hold -17.6 ps at SS); func hold +8.3 ps at FF, IR 0.78% / 0.77%
+     - +38.2
+     - not recorded
+     - -17.6 at SS (shift)
+     - 0
+     - 0
+     - 4,228.6
+     - `top fix stage <2026-12-23-top-fix.rst>`__

@@ -16,7 +16,9 @@ The design is **not signed off**. The partition is: its route-9 ends SIGNOFF PAS
 11,652 um2). The top, built on the partition's route-9 views, is routed to GDS and views
 with 0 router violations, and its last repairs are made by a scripted stage on the
 routed database ([record](runs/2026-12-23-top-fix.rst)). Its latest whole sign-off run
-(signoff-13) passes every check but slack, clocks included. It misses shift hold by
+(signoff-13) passes 28 checks, every one but slack, clocks (worst slew 34.3 ps at TT)
+and sdc included. Func timing passes at every corner (setup +38.2 ps at SS, hold
++8.3 ps at FF). It misses shift hold by
 17.6 ps at SS at 2 scan inputs of partition 2, which are timed from the partition's
 clock pin. Flat timing misses func hold at FF by 11.0 ps at partition 3's descriptor
 inputs, and the partitions' views read better than flat timing by more than 5 ps on
@@ -32,7 +34,7 @@ figures on commit 195ac95.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| clock | 1.176 ns at SS, 35 ps setup and 10 ps hold uncertainty, 5% OCV | partition: setup +9.5 ps at SS, hold +6.7 ps at FF, func and shift; top: func setup +38.2 ps at SS, shift hold -17.6 ps at SS at 2 scan inputs of partition 2; flat timing: func hold -11.0 ps at FF, shift hold +26.8 ps at SS | signoff-9; signoff-13 (top); make flat-timing | partition met; top open |
+| clock | 1.176 ns at SS, 35 ps setup and 10 ps hold uncertainty, 5% OCV | partition: setup +9.5 ps at SS, hold +6.7 ps at FF, func and shift; top: func setup +38.2 ps at SS, func hold +8.3 ps at FF, shift hold -17.6 ps at SS at 2 scan inputs of partition 2; flat timing: func hold -11.0 ps at FF, shift hold +26.8 ps at SS | signoff-9; signoff-13 (top); make flat-timing | partition met; top open |
 | throughput | 1 decision per cycle per lane | 1.0000 (lowest lane, workload run) | testbench, workload | met on RTL |
 | admission latency | at most 7 cycles | 6 cycles (decision at the port from edge a+5) | testbench, every run | met on RTL |
 | round broadcast | all eight copies within 5 cycles | written at edge 5 after the report's acceptance | testbench, drain run | met on RTL |
@@ -43,7 +45,7 @@ figures on commit 195ac95.
 | channels | at most 10 um | 8.64 um | floorplan | met |
 | outline | 5:1 strip; at most 11,660 um2 (partition) and 67,500 um2 (top) | partition 116.64 x 99.90 um, 11,652 um2; top 584.064 x 115.56 um (5.05:1), 67,494 um2 | signoff-9, signoff-10 (goals) | met |
 | routing layers | partitions M1-M6, top M1-M7, M8-M9 grid only | partition within M2-M6, 0 router violations (signoff-9); top within M2-M7, 0 router violations (signoff-10) | signoff | met |
-| static IR drop | 3% at 1.25 times the heavier load | partition at 1x, func workload: 0.31% (VDD) / 0.26% (VSS) against its 0.6% share; top 0.78% / 0.77% against 1.8% (route-9, sign-off's own check), 1.31% / 1.31% fed from the bumps; the block, levels added at 1.25 times the heavier (func) load: 2.03% / 1.96% against 3%; shift 0.06% / 0.05% (partition) and 0.14% / 0.19% (top) at 1x | signoff-9, signoff-11, make ir-routed | met (estimates: SRAM power from the specification) |
+| static IR drop | 3% at 1.25 times the heavier load | partition at 1x, func workload: 0.31% (VDD) / 0.26% (VSS) against its 0.6% share; top 0.78% / 0.77% against 1.8% (signoff-13, sign-off's own check), 1.31% / 1.31% fed from the bumps; the block, levels added at 1.25 times the heavier (func) load: 2.03% / 1.96% against 3% (route-9); shift 0.06% / 0.05% (partition) and 0.14% / 0.19% (top) at 1x | signoff-9, signoff-13, make ir-routed | met (estimates: SRAM power from the specification) |
 | port budgets | 530 ps, 590 ps, 470 ps, 1,100 ps, 4 ns | in the SDC; sign-off sdc check passes (partition signoff-9, top early run on this commit) | signoff | passes |
 | hold, lockup latches, hold buffers, chain balance | both modes and corners, under 8%, within 10% | partition hold +6.7 ps at FF in both modes; no chain crosses a phase, so no lockup latch; hold buffers 4.8% (partition, route-9), 5.1% (top, fix-1); the block's 42 chains of 454 to 456 flops, 0.4% off the mean; top shift hold open as in the clock row | signoff-9, signoff-13, make check-routed | partition met; top open |
 | scan shift | every chain shifts | the block's 42 chains shift a random pattern with random functional inputs, without delays and with the routed netlists' delays at SS and FF (reset tap), each chain driven and strobed against its own phase; the partition's 8 chains alike | make scan-shift, make scan-shift-timed (fix-1 netlists) | met |
