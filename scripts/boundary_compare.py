@@ -29,7 +29,7 @@ def read(path):
 
 folder = Path(sys.argv[1])
 failed = False
-print("corner\tpartition\tdirection\tcheck\tpins\tworst_view_ps\tworst_flat_ps\tlargest_gap_ps\tpin")
+print("corner\tpartition\tdirection\tcheck\tpins\tworst_view_ps\tworst_flat_ps\tworst_gap_ps\tpin\tpins_over")
 for corner in ("slow", "fast"):
     model = read(folder / f"boundary_model_{corner}.tsv")
     flat = read(folder / f"boundary_flat_{corner}.tsv")
@@ -48,17 +48,19 @@ for corner in ("slow", "fast"):
                 failed = True
                 continue
             gap = float(view_slack) - float(flat_slack)
-            entry = groups.setdefault((partition, direction, check), [0, None, None, None, ""])
+            entry = groups.setdefault((partition, direction, check), [0, None, None, None, "", 0])
             entry[0] += 1
             entry[1] = float(view_slack) if entry[1] is None else min(entry[1], float(view_slack))
             entry[2] = float(flat_slack) if entry[2] is None else min(entry[2], float(flat_slack))
-            if entry[3] is None or abs(gap) > abs(entry[3]):
+            # the most optimistic pin, since a larger pessimistic gap elsewhere would hide it
+            if entry[3] is None or gap > entry[3]:
                 entry[3] = gap
                 entry[4] = pin
             if gap > LIMIT_PS:
+                entry[5] += 1
                 failed = True
-    for (partition, direction, check), (pins, worst_view, worst_flat, gap, pin) in sorted(groups.items()):
-        print(f"{corner}\t{partition}\t{direction}\t{check}\t{pins}\t{worst_view:.1f}\t{worst_flat:.1f}\t{gap:+.1f}\t{pin}")
+    for (partition, direction, check), (pins, worst_view, worst_flat, gap, pin, over) in sorted(groups.items()):
+        print(f"{corner}\t{partition}\t{direction}\t{check}\t{pins}\t{worst_view:.1f}\t{worst_flat:.1f}\t{gap:+.1f}\t{pin}\t{over}")
 
 if failed:
     print(f"FAIL boundary: a view reads more than {LIMIT_PS:.0f} ps better than flat timing, or a pin is timed in one only")

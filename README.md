@@ -118,11 +118,13 @@ the command's checks as `LEVEL:check` and the project's own checks by name. In s
 - The top's shift hold at 2 scan inputs of partition 2 (-17.6 ps at SS), timed from
   the partition's clock pin where the partitions are timing models. The fix stage's
   equivalent check on clk reads this inverted phase up to 14 ps better than sign-off.
-- Flat timing's func hold at FF (-11.0 ps at partition 3's descriptor inputs), whose
-  registers are clocked 53 ps after flat timing's port reference.
-- The boundary comparison of the partitions' views against flat timing: the views
-  read better by more than 5 ps in most groups, of which the reference offset explains
-  12 to 16 ps.
+- Flat timing's func hold at FF (-11.0 ps at partition 3's descriptor inputs).
+- The boundary comparison of the partitions' views against flat timing, now with one
+  port reference in both runs. The views are optimistic: their input checks leave out
+  the derates (up to 19.5 ps on hold at SS), are written at a 0 ps input slew with no
+  slew limit on the view's inputs (up to 144 ps on the setup of the south-channel
+  inputs), and give only the latest clock-to-output arc (up to 21.5 ps on output hold).
+  New views and a new top are needed.
 - `make signoff` has not yet run from a clean checkout.
 
 The partition's hold at FF (+6.7 ps) is 1.0 ps thinner than route-6's, which the
