@@ -99,7 +99,7 @@ $(eval $(call stage,eco.odb,$(BUILD)/routed.odb flow/eco.tcl $(wildcard flow/$(L
 # a level's last repairs on the routed database, where it has them, come before the hand-off
 fix_script = $(wildcard flow/$(LEVEL)/fix.tcl)
 final_from = $(if $(fix_script),fix,eco)
-$(if $(fix_script),$(eval $(call stage,fix.odb,$(BUILD)/eco.odb $(fix_script) constraints/$(LEVEL)_func.sdc,$(fix_script))))
+$(if $(fix_script),$(eval $(call stage,fix.odb,$(BUILD)/eco.odb $(fix_script) $(wildcard flow/$(LEVEL)/shift_hold.tcl) constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc,$(fix_script))))
 $(eval $(call stage,final.odb,$(BUILD)/$(final_from).odb flow/final.tcl constraints/$(LEVEL)_func.sdc,flow/final.tcl))
 $(BUILD)/final.odb: export FINAL_FROM := $(final_from)
 

@@ -42,6 +42,9 @@ set_timing_derate -late 1.05 -net_delay
 # the SRAMs have a typical view only, so they get twice the derate
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+# the partitions' views keep only the latest clock-to-output arc, whose earliest
+# arrival lies up to 4.5% below it at SS, so their early derate is 0.90
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fqa_lane_pair]
 
 # drivers and loads
 # every input is driven by a buffer of the neighbouring block

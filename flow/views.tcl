@@ -3,14 +3,15 @@ source [file dirname [info script]]/common.tcl
 read_db $build/final.odb
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 
-# constraints without driving cells
+# constraints without driving cells or input delays
 # write_timing_model folds an input's driving cell into every arc from it, and the top
 # adds its own driver, so the model is written from the SDC less its set_driving_cell.
+# The input delays go as well, since the model's checks count from the pin.
 set source [open $root/constraints/${level}_func.sdc]
 set model_sdc $build/views/${level}_model.sdc
 set target [open $model_sdc w]
 foreach line [split [read $source] "\n"] {
-  if {![regexp {^\s*set_driving_cell\s} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_input_delay)\s} $line]} {
     puts $target $line
   }
 }
@@ -18,6 +19,16 @@ close $source
 close $target
 set ::clock_tree_built 1
 read_sdc $model_sdc
+
+# input slew budget
+# the model's checks are single values taken at one input slew, so setup is taken at the
+# budget and hold at a sharp edge, and every data input carries the budget as its limit.
+# At 100 ps the partition's input setup loses about 31 ps at SS against a sharp edge.
+set slew_budget 100
+set data_inputs [get_ports -filter "direction == input && name != clk"]
+set_input_transition -max $slew_budget $data_inputs
+set_input_transition -min 0 $data_inputs
+set_input_delay 0 -clock clk $data_inputs
 
 # extracted parasitics, read after the SDC so that its port loads count
 source $platform/setRC.tcl
@@ -37,12 +48,64 @@ if {$::env(VIEW_CORNER) ne "typical"} {
 # written before any timing query in the session. After one, write_timing_model put 27
 # to 30 ps more on every clock-to-output arc at the fast corner, which hid hold misses
 # at the top.
-write_timing_model -library_name ${level}_$::env(VIEW_CORNER) -cell_name $level \
-  $build/views/${level}_$::env(VIEW_CORNER).lib
+set raw_lib $build/views/${level}_$::env(VIEW_CORNER)_raw.lib
+write_timing_model -library_name ${level}_$::env(VIEW_CORNER) -cell_name $level $raw_lib
 
-# slack
-puts "figure views_setup_$::env(VIEW_CORNER)_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
-puts "figure views_hold_$::env(VIEW_CORNER)_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+# input checks with derates
+# write_timing_model sets the SDC's derates aside while it writes the checks, which then
+# read 10 to 20 ps better on input hold than flat timing does. Each check is measured
+# again here with the derates in place and written over the model's value.
+proc input_margins {ports} {
+  set margins {}
+  foreach port $ports {
+    foreach rf {rise fall} {
+      foreach {side check} {max setup min hold} {
+        set ends [find_timing_paths -${rf}_from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $ends]} {
+          continue
+        }
+        set end [lindex $ends 0]
+        set data [$end data_arrival_time]
+        set clock [$end target_clk_delay]
+        if {$side eq "max"} {
+          set value [expr {$data - $clock + [$end margin]}]
+        } else {
+          set value [expr {$clock - $data + [$end margin]}]
+        }
+        dict set margins [get_full_name $port] $check $rf [sta::time_sta_ui $value]
+      }
+    }
+  }
+  return $margins
+}
+set margins [input_margins $data_inputs]
+
+# library
+set source [open $raw_lib]
+set target [open $build/views/${level}_$::env(VIEW_CORNER).lib w]
+set pin ""
+set check ""
+set rf ""
+set written 0
+foreach line [split [read $source] "\n"] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set check ""
+  } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
+  } elseif {[regexp {timing_type : } $line]} {
+    set check ""
+  } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> rf]} {
+  } elseif {[regexp {^(\s*)values\("[^"]*"\);} $line -> indent] && $check ne "" && [dict exists $margins $pin $check $rf]} {
+    set line [format {%svalues("%.5f");} $indent [dict get $margins $pin $check $rf]]
+    incr written
+  } elseif {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ne "clk"} {
+    append line "\n${indent}max_transition : $slew_budget;"
+  }
+  puts $target $line
+}
+close $source
+close $target
+file delete $raw_lib
+puts "figure views_input_checks_written_$::env(VIEW_CORNER) $written"
 
 # clock latency
 # the top's tree leads the partition's clock pin by the mean arrival at its registers
@@ -55,3 +118,32 @@ puts "figure views_clock_latency_$::env(VIEW_CORNER)_ps [format %.1f [mean_clock
 if {$::env(VIEW_CORNER) eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
 }
+
+# earliest against latest clock-to-output
+# the model keeps only the latest arc, so the top derates the partitions' cell delays
+# early by 0.90 in place of 0.95. This is the largest factor that still covers each
+# output's earliest arrival, taken without the derates as the model's arcs are.
+unset_timing_derate
+set needed 1.0
+set needed_pin ""
+foreach port [get_ports -filter "direction == output"] {
+  foreach rf {rise fall} {
+    # a path end lives only until the next query
+    set arrival {}
+    foreach side {max min} {
+      set ends [find_timing_paths -${rf}_to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $ends]} {
+        dict set arrival $side [[lindex $ends 0] data_arrival_time]
+      }
+    }
+    if {[dict size $arrival] < 2} {
+      continue
+    }
+    set factor [expr {0.95 * [dict get $arrival min] / [dict get $arrival max]}]
+    if {$factor < $needed} {
+      set needed $factor
+      set needed_pin "[get_full_name $port] $rf"
+    }
+  }
+}
+puts "figure views_early_derate_needed_$::env(VIEW_CORNER) [format %.3f $needed] at $needed_pin"

@@ -6,6 +6,8 @@
 #     time from the partition's clock pin (the phase has no register at the top);
 #   flat func hold -8.4 ps at FF on descriptor inputs of partition 0, since flat timing
 #     takes the port reference 16.0 ps earlier than the top's own registers.
+#   shift hold -17.6 ps at SS at partition 2's scan inputs after fix-1, whose repair
+#     check on clk read the phase's check up to 14 ps better.
 # Only the cells that the repairs add or resize move.
 set corners {slow typical fast}
 
@@ -32,9 +34,8 @@ set block [ord::get_db_block]
 # - each partition's scan inputs are timed from the partition's clock pin, as the shift
 #   constraints time phases 1 to 3, whose registers lie inside the partitions. With the
 #   reference pin on both sides of the check, clk through the partition's clock mux gives
-#   the same hold check as the phase does, with the same uncertainty and derates, except
-#   on the inverted phases: partition 2's scan inputs read up to 14 ps better here than in
-#   sign-off's shift check once routed.
+#   the hold check of the phase, with the same uncertainty and derates, less the
+#   difference in clock reconvergence credit that is measured below.
 set source [open $root/constraints/fqa_top_func.sdc]
 set text [read $source]
 close $source
@@ -98,7 +99,48 @@ write_spef $build/reports/fix_before.spef
 foreach corner $corners {
   read_spef -corner $corner $build/reports/fix_before.spef
 }
+
+# scan inputs against the shift constraints
+# sign-off times partitions 1 to 3's scan inputs on their phases, and its clock
+# reconvergence credit there stops at the phase's capture gate, short of the partition's
+# clock pin. The check on clk above therefore reads better, by 5, 14 and 21 ps on
+# partitions 1 to 3 of fix-1. Each of these ports is made stricter here by what it reads
+# better at SS than the shift constraints read on this same database, one corner loaded.
+proc shift_hold {db spef table} {
+  exec env LEVEL=fqa_top SHIFT_HOLD_DB=$db SHIFT_HOLD_SPEF=$spef SHIFT_HOLD_OUT=$table \
+    openroad -threads 4 -no_init -no_splash -exit $::root/flow/fqa_top/shift_hold.tcl \
+    >& [file rootname $table].log
+  set slacks {}
+  set source [open $table]
+  foreach line [split [string trim [read $source]] "\n"] {
+    lassign [split $line "\t"] pin slack
+    dict set slacks $pin $slack
+  }
+  close $source
+  set worst [tcl::mathfunc::min {*}[dict values $slacks]]
+  return [list $slacks $worst]
+}
+lassign [shift_hold $build/eco.odb $build/reports/fix_before.spef $build/reports/fix_shift_hold_before.tsv] \
+  shift_slacks worst
 file delete $build/reports/fix_before.spef
+puts "figure fix_shift_hold_before_slow_ps [format %.1f $worst]"
+set calibrated 0
+dict for {name shift_slack} $shift_slacks {
+  if {![regexp {^u_pair([123])/} $name -> pair]} continue
+  set ends [find_timing_paths -to [get_pins $name] -path_delay min -scenes slow -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    error "fix: $name has no hold check in the repair constraints"
+  }
+  set end [lindex $ends 0]
+  set offset [expr {[sta::time_sta_ui [$end slack]] - $shift_slack}]
+  set start [get_full_name [get_property $end startpoint]]
+  if {$offset > 0} {
+    set_input_delay -clock clk -reference_pin [get_pins u_pair$pair/clk] -min [format %.1f [expr {-$offset}]] [get_ports $start]
+    puts "fix: $start to $name [format %.1f $offset] ps stricter"
+    incr calibrated
+  }
+}
+puts "figure fix_scan_inputs_calibrated $calibrated"
 
 proc report_figures {when} {
   foreach corner {slow fast} {
@@ -316,7 +358,10 @@ write_spef $build/reports/fix_after.spef
 foreach corner $corners {
   read_spef -corner $corner $build/reports/fix_after.spef
 }
+lassign [shift_hold $build/fix.odb $build/reports/fix_after.spef $build/reports/fix_shift_hold_after.tsv] \
+  shift_slacks worst
 file delete $build/reports/fix_after.spef
+puts "figure fix_shift_hold_after_slow_ps [format %.1f $worst]"
 report_design_area
 report_figures after
 lassign [worst_register_clock_slew $leaf_corner] slew pin
