@@ -240,10 +240,14 @@ does not exist yet.
        the tree below the muxes that phase 0 also takes, with the 30 ps hold
        uncertainty between the two clocks against 10 ps in shift.
        The top's fix stage repairs the partitions' scan inputs through an equivalent
-       check on clk, timed from the partition's clock pin.
-     - signoff slack in shift mode (open: after the fix stage 2 scan inputs of
-       partition 2 miss shift hold by 17.6 ps at SS; partition 1's 9 misses of up to
-       93.4 ps are cleared)
+       check on clk, timed from the partition's clock pin. Sign-off's clock
+       reconvergence credit on the phases stops at the capture gate, so the stage
+       measures shift hold at SS with the shift constraints on its own database and
+       makes each of these inputs stricter by what the check on clk reads better
+       (4.7, 13.6 and 20.8 ps on partitions 1 to 3 of fix-1).
+     - signoff slack in shift mode (fix-1: partition 1's 9 misses of up to 93.4 ps
+       cleared, 2 scan inputs of partition 2 at -17.6 ps at SS; the calibrated stage
+       is open until the rebuilt top is signed)
    * - C7
      - The stagger rests on the delay line, and only the tap delays at the capture
        gates were measured.
@@ -279,8 +283,8 @@ does not exist yet.
        clock skew along a chain was exercised.
      - low
      - The shift also runs with the routed netlist's delays from an SDF at SS and FF.
-     - make scan-shift-timed (the partition; the top is open, since Icarus places no
-       wire delay across a partition's ports)
+     - make scan-shift-timed (the partition, and the top on fix-1 at SS and FF with
+       each chain driven and strobed against its own phase)
 
    * - C12
      - Clock slew at TT reached 72.0 ps (at most 60 ps) at 11 registers of one top
@@ -291,6 +295,23 @@ does not exist yet.
        between its registers, with a buffer of the leaf's master on the same parent
        net, so that the depth stays the same.
      - signoff clocks (passes after the fix stage; the flow's worst is 38.6 ps)
+   * - C13
+     - The partitions' timing views read better than flat timing at the partition
+       pins: input hold by 10 to 20 ps, input setup by 37 to 144 ps on the south
+       channel's inputs, and output hold by 11 to 22 ps. write_timing_model sets the
+       derates aside while it writes the checks, takes them at a sharp input edge,
+       gives the inputs no slew limit, and writes only the latest clock-to-output
+       arc. Edges of up to 1.4 ns reached partition 3's scan inputs unseen.
+     - high
+     - The views script measures each input check again with the derates in place
+       and writes it over the model's value, takes setup at a 100 ps input slew and
+       hold at a sharp edge, and gives every data input a 100 ps max_transition. The
+       top's constraints derate the views' cell delays early by 0.90, which covers
+       the earliest clock-to-output at every corner (the views script reports the
+       factor needed, 0.907 at SS).
+     - make boundary-timing, signoff electrical and slack (fix-1 on the new views:
+       115 slew misses, func hold -1.8 ps at FF, shift hold -35.8 ps at SS; open until
+       the rebuilt top is signed)
 
 The same review corrected the S3 loop budget to about 950 ps of logic after OCV and
 uncertainty, and moved the partition's clk and rst_n pins to its south edge, where the

@@ -323,7 +323,11 @@ make views writes to build/LEVEL/views/ from the level's final database.
    * - Liberty
      - LEVEL_slow.lib, LEVEL_typical.lib, LEVEL_fast.lib
      - timing model at SS, TT and FF, each written in a session with one corner and
-       from the func constraints without their driving cells
+       from the func constraints without their driving cells. The input checks are
+       measured with the derates in place, setup at a 100 ps input slew and hold at
+       a sharp edge, and every data input carries a 100 ps max_transition. Only the
+       latest clock-to-output arc is written, so a user derates the model's cell
+       delays early by 0.90 (the views' log gives the factor needed, 0.907 at worst)
    * - netlist
      - LEVEL.v
      - gate-level Verilog after routing, with scan inserted
@@ -353,8 +357,8 @@ What rests on estimates or was not checked
 - The shift-mode IR figures come from the project's own script on sign-off's grid
   model, not from sign-off, which reads func only.
 - Capture is not a signed timing mode (see Functional ports in test).
-- The scan shift simulation runs the routed netlists without the delay line's delays,
-  so the stagger itself is checked only by static timing (the phase arrival table in
-  the specification, section Stagger).
+- The scan shift simulation runs the routed netlists with SDF delays at SS and FF
+  at the reset tap only. The other taps are measured by static timing alone (the
+  phase arrival table in the specification, section Stagger).
 - The SRAM contents are not tested by the chains.
 
