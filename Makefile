@@ -89,17 +89,20 @@ $(eval $(call stage,global_place.odb,$(BUILD)/scan.odb flow/global_place.tcl con
 $(eval $(call stage,placed.odb,$(BUILD)/global_place.odb flow/detail_place.tcl constraints/$(LEVEL)_func.sdc,flow/detail_place.tcl))
 $(eval $(call stage,chains.odb,$(BUILD)/placed.odb flow/chains.tcl constraints/$(LEVEL)_func.sdc,flow/chains.tcl))
 $(eval $(call stage,cts_slow.odb,$(BUILD)/chains.odb flow/cts.tcl constraints/$(LEVEL)_func.sdc $(wildcard flow/$(LEVEL)/clock_branches.tcl),flow/cts.tcl))
-$(eval $(call stage,cts.odb,$(BUILD)/cts_slow.odb flow/hold.tcl constraints/$(LEVEL)_func.sdc,flow/hold.tcl))
+# a level's own hold stage, where it has one, wraps the common one
+hold_wrapper = $(wildcard flow/$(LEVEL)/hold.tcl flow/$(LEVEL)/held_nets.tcl)
+hold_script = $(or $(wildcard flow/$(LEVEL)/hold.tcl),flow/hold.tcl)
+$(eval $(call stage,cts.odb,$(BUILD)/cts_slow.odb flow/hold.tcl $(hold_wrapper) constraints/$(LEVEL)_func.sdc,$(hold_script)))
 $(eval $(call stage,global_route_slow.odb,$(BUILD)/cts.odb flow/global_route.tcl constraints/$(LEVEL)_func.sdc,flow/global_route.tcl))
-$(eval $(call stage,global_route.odb,$(BUILD)/global_route_slow.odb flow/hold.tcl constraints/$(LEVEL)_func.sdc,flow/hold.tcl))
+$(eval $(call stage,global_route.odb,$(BUILD)/global_route_slow.odb flow/hold.tcl $(hold_wrapper) constraints/$(LEVEL)_func.sdc,$(hold_script)))
 $(eval $(call stage,routed.odb,$(BUILD)/global_route.odb flow/detail_route.tcl,flow/detail_route.tcl))
 # a level's own post-route script, where it has one, wraps the common one
 eco_script = $(or $(wildcard flow/$(LEVEL)/eco.tcl),flow/eco.tcl)
-$(eval $(call stage,eco.odb,$(BUILD)/routed.odb flow/eco.tcl $(wildcard flow/$(LEVEL)/eco.tcl) constraints/$(LEVEL)_func.sdc,$(eco_script)))
+$(eval $(call stage,eco.odb,$(BUILD)/routed.odb flow/eco.tcl $(wildcard flow/$(LEVEL)/eco.tcl flow/$(LEVEL)/held_nets.tcl) constraints/$(LEVEL)_func.sdc,$(eco_script)))
 # a level's last repairs on the routed database, where it has them, come before the hand-off
 fix_script = $(wildcard flow/$(LEVEL)/fix.tcl)
 final_from = $(if $(fix_script),fix,eco)
-$(if $(fix_script),$(eval $(call stage,fix.odb,$(BUILD)/eco.odb $(fix_script) $(wildcard flow/$(LEVEL)/shift_hold.tcl) constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc,$(fix_script))))
+$(if $(fix_script),$(eval $(call stage,fix.odb,$(BUILD)/eco.odb $(fix_script) $(wildcard flow/$(LEVEL)/shift_hold.tcl flow/$(LEVEL)/held_nets.tcl) constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc,$(fix_script))))
 $(eval $(call stage,final.odb,$(BUILD)/$(final_from).odb flow/final.tcl constraints/$(LEVEL)_func.sdc,flow/final.tcl))
 $(BUILD)/final.odb: export FINAL_FROM := $(final_from)
 

@@ -21,13 +21,12 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 
 # input slew budget
-# the model's checks are single values taken at one input slew, so setup is taken at the
-# budget and hold at a sharp edge, and every data input carries the budget as its limit.
-# At 100 ps the partition's input setup loses about 31 ps at SS against a sharp edge.
+# the model's checks are written as tables over the input slew up to the budget, which
+# every data input carries as its limit. A single check taken at the budget cost the
+# descriptor inputs, whose edges are about 20 ps, 31 ps of setup at SS.
 set slew_budget 100
+set slew_points [list 0 [expr {$slew_budget / 2}] $slew_budget]
 set data_inputs [get_ports -filter "direction == input && name != clk"]
-set_input_transition -max $slew_budget $data_inputs
-set_input_transition -min 0 $data_inputs
 set_input_delay 0 -clock clk $data_inputs
 
 # extracted parasitics, read after the SDC so that its port loads count
@@ -54,7 +53,8 @@ write_timing_model -library_name ${level}_$::env(VIEW_CORNER) -cell_name $level 
 # input checks with derates
 # write_timing_model sets the SDC's derates aside while it writes the checks, which then
 # read 10 to 20 ps better on input hold than flat timing does. Each check is measured
-# again here with the derates in place and written over the model's value.
+# again here with the derates in place, at each point of the slew table, and written
+# over the model's value.
 proc input_margins {ports} {
   set margins {}
   foreach port $ports {
@@ -78,7 +78,22 @@ proc input_margins {ports} {
   }
   return $margins
 }
-set margins [input_margins $data_inputs]
+set margins {}
+foreach slew $slew_points {
+  set_input_transition $slew $data_inputs
+  dict for {pin checks} [input_margins $data_inputs] {
+    dict for {check rfs} $checks {
+      dict for {rf value} $rfs {
+        dict lappend margins "$pin $check $rf" [format %.5f $value]
+      }
+    }
+  }
+}
+dict for {key values} $margins {
+  if {[llength $values] != [llength $slew_points]} {
+    error "views: $key is timed at [llength $values] of [llength $slew_points] input slews"
+  }
+}
 
 # library
 set source [open $raw_lib]
@@ -87,15 +102,24 @@ set pin ""
 set check ""
 set rf ""
 set written 0
+set table_template input_slew_table
 foreach line [split [read $source] "\n"] {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  if {[regexp {^(\s*)lu_table_template\(template_1\)} $line -> indent]} {
+    puts $target "${indent}lu_table_template($table_template) \{"
+    puts $target "${indent}  variable_1 : constrained_pin_transition;"
+    puts $target "${indent}  index_1(\"[join $slew_points {, }]\");"
+    puts $target "${indent}\}"
+  } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set check ""
   } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
   } elseif {[regexp {timing_type : } $line]} {
     set check ""
-  } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> rf]} {
-  } elseif {[regexp {^(\s*)values\("[^"]*"\);} $line -> indent] && $check ne "" && [dict exists $margins $pin $check $rf]} {
-    set line [format {%svalues("%.5f");} $indent [dict get $margins $pin $check $rf]]
+  } elseif {[regexp {^(\s*)(rise|fall)_constraint\(scalar\)(.*)$} $line -> indent rf rest]} {
+    if {$check ne "" && [dict exists $margins "$pin $check $rf"]} {
+      set line "${indent}${rf}_constraint($table_template)$rest"
+    }
+  } elseif {[regexp {^(\s*)values\("[^"]*"\);} $line -> indent] && $check ne "" && [dict exists $margins "$pin $check $rf"]} {
+    set line "${indent}values(\"[join [dict get $margins "$pin $check $rf"] {, }]\");"
     incr written
   } elseif {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ne "clk"} {
     append line "\n${indent}max_transition : $slew_budget;"

@@ -1,3 +1,5 @@
+source [file dirname [info script]]/held_nets.tcl
+
 # held output buffers
 # the chain stage holds every output port's buffer against the hold repair, and
 # repair_design stops (RSZ-3006) where it would buffer a net that ends on one, as on the

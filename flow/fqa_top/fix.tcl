@@ -23,6 +23,7 @@ set fix_hold_margin 8
 set fix_clock_slew 55
 
 source [file dirname [info script]]/../common.tcl
+source [file dirname [info script]]/held_nets.tcl
 read_db $build/eco.odb
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 set block [ord::get_db_block]
