@@ -303,15 +303,15 @@ does not exist yet.
        gives the inputs no slew limit, and writes only the latest clock-to-output
        arc. Edges of up to 1.4 ns reached partition 3's scan inputs unseen.
      - high
-     - The views script measures each input check again with the derates in place
-       and writes it over the model's value, takes setup at a 100 ps input slew and
-       hold at a sharp edge, and gives every data input a 100 ps max_transition. The
+     - The views script measures each input check again with the derates in place,
+       at input slews of 0, 50 and 100 ps, and writes it over the model's value as a
+       table over the input slew. Every data input carries a 100 ps max_transition. The
        top's constraints derate the views' cell delays early by 0.90, which covers
        the earliest clock-to-output at every corner (the views script reports the
        factor needed, 0.907 at SS).
      - make boundary-timing, signoff electrical and slack (fix-1 on the new views:
-       115 slew misses, func hold -1.8 ps at FF, shift hold -35.8 ps at SS; open until
-       the rebuilt top is signed)
+       115 slew misses, func hold -0.3 ps at FF, setup +30.4 ps at SS; open until the
+       rebuilt top is signed)
 
 The same review corrected the S3 loop budget to about 950 ps of logic after OCV and
 uncertainty, and moved the partition's clk and rst_n pins to its south edge, where the

@@ -28,11 +28,19 @@ Fix
 ===
 
 ``flow/views.tcl`` now writes the model from the func constraints less their driving
-cells and input delays, with every data input at a 100 ps slew for setup and a sharp
-edge for hold. It then measures each input check again with the derates in place and
-writes it over the model's value, and gives every data input a 100 ps
-max_transition. At SS the input checks grew by 48.5 ps (setup) and 17.7 ps (hold) on
-average, at FF by 29.9 and 10.3 ps.
+cells and input delays. It then measures each input check again with the derates in
+place, at input slews of 0, 50 and 100 ps, writes it over the model's value as a table
+over the input slew, and gives every data input a 100 ps max_transition. Against the
+old views, the checks at 100 ps are 48.5 ps (setup) and 17.7 ps (hold) larger at SS on
+average, and 29.9 and 10.3 ps at FF. Hold is largest at a sharp edge (149.8 ps at 0 ps
+against 122.2 ps at 100 ps on bcast_kind at SS), setup at the limit.
+
+The first version wrote a single value, setup at 100 ps and hold at 0 ps (commit
+2e42fa1). The top rebuilt on it read setup -190.1 ps at global route, on the
+descriptor inputs, whose edges are about 20 ps, and stopped in the fast hold repair
+(RSZ-3009 on a net from u_pair1/dec_data[61] into a held output buffer). The tables
+(commit f88f280) give these inputs their real edge, and the top's hold repairs now
+hold the nets whose only loads are held port buffers.
 
 For the outputs, the view script reports the largest early derate that still covers
 each output's earliest arrival, taken without derates: 0.907 at SS, 0.908 at TT and
@@ -42,15 +50,25 @@ place of the 0.95 that other cells get.
 fix-1 on the new views
 ======================
 
-Sign-off's slack and electrical checks on fix-1, with the new views (build folder
-assess_views):
+Sign-off's slack and electrical checks on fix-1, with the single-value views
+(assess_views) and the table views (assess_views2):
 
 ::
 
+   single value
    fail slew/func/SS: 115 pins over; worst u_pair3/scan_in[6] 1.433 ns (at most 0.1)
    fail hold/func/FF: -0.001755 ns, desc_data[441] to u_pair3/desc_data[57]
    fail hold/shift/SS: -0.03581 ns, scan_in[20] to u_pair2/scan_in[4]
    figures: setup_slack_ns=0.002128
+   tables
+   fail slew/func/SS: 115 pins over; worst u_pair3/scan_in[6] 1.433 ns (at most 0.1)
+   fail hold/func/FF: -0.0003 ns, desc_data[441] to u_pair3/desc_data[57]
+   figures: setup_slack_ns=0.030448 hold_slack_ns=-0.0003
+
+With the tables the shift hold at partition 2's scan inputs passes on fix-1, but only
+because their 1.3 to 1.4 ns edges lie far beyond the table, where the check is
+extrapolated. Those pins break the slew limit, and the figure stands only once they
+meet it.
 
 The boundary comparison on the same database, worst gap per group (view better than
 flat timing is positive):
@@ -60,23 +78,30 @@ flat timing is positive):
 
    * - group
      - route-9, old views
-     - fix-1, new views
+     - fix-1, single values
+     - fix-1, tables
    * - input hold, SS / FF (ps)
      - +19.5 / +11.0
      - +1.3 / +0.4
+     - +4.4 / +2.1 on pins within the slew limit; up to +148.9 / +79.6 on pins
+       beyond it (u_pair3/scan_in[6])
    * - input setup, SS / FF (ps)
      - up to +144
-     - up to +85.8 / +51.9, at pins whose edges exceed the 100 ps limit
+     - up to +85.8 / +51.9, on pins beyond the slew limit
+     - -2.2 / +0.1 at worst
    * - output hold, SS / FF (ps)
      - +21.5 / +10.8
+     - +3.1 / -0.3
      - +3.1 / -0.3
    * - output setup, SS / FF (ps)
      - within 5
      - +4.7 / +3.0
+     - +4.7 / +3.0
 
-The remaining input setup gaps sit on pins that break the new slew limit, where flat
-timing sees the real edge and the view its 100 ps. A top that meets the limit closes
-them, so the top is rebuilt on the new views.
+Beyond the 100 ps limit the checks are extrapolated from the table, which makes hold
+optimistic there, so the comparison passes only on a top that meets the limit.
+Electrical sign-off fails on every such pin, so no optimistic check can pass unseen.
+The top is rebuilt on the table views (route-10).
 
 Shift hold at the partitions' scan inputs
 =========================================
