@@ -352,3 +352,33 @@ that the run did not reach the stage that gives the figure.
      - 0
      - 4,228.6
      - `top fix stage <2026-12-23-top-fix.rst>`__
+   * - views-1
+     - fqa_top
+     - sign-off's slack and electrical checks on fix-1 with the partition views of commit 2e42fa1 (derated input checks, setup at 100 ps, hold at 0 ps, 100 ps slew limit; early derate 0.90 at the top): 115 slew misses, func hold -1.8 ps at FF, shift hold -35.8 ps at SS
+     - +2.1
+     - not recorded
+     - -35.8 at SS (shift)
+     - 0
+     - 0
+     - 4,228.6
+     - `partition views and route-10 <2026-12-23-views-and-route-10.rst>`__
+   * - route-10a
+     - fqa_top
+     - rebuilt on the views of commit 2e42fa1, stopped at the fast hold repair after global route (RSZ-3009)
+     - -86.0 (global route, after repair; -190.1 before)
+     - -571.8
+     - -43.1 at SS (global route)
+     - not recorded
+     - not routed
+     - not recorded
+     - `partition views and route-10 <2026-12-23-views-and-route-10.rst>`__
+   * - views-2
+     - fqa_top
+     - sign-off's slack and electrical checks on fix-1 with the table views of commit f88f280: 115 slew misses, func hold -0.3 ps at FF, shift passes (beyond the slew limit, extrapolated)
+     - +30.4
+     - not recorded
+     - -0.3 at FF (func)
+     - 0
+     - 0
+     - 4,228.6
+     - `partition views and route-10 <2026-12-23-views-and-route-10.rst>`__

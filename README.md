@@ -13,22 +13,24 @@ counters, an AXI4-Lite register file and clock, reset and scan control. The bloc
 
 The design is **not signed off**. The partition is: its route-9 ends SIGNOFF PASS
 (signoff-9: setup +9.5 ps at SS, hold +6.7 ps at FF, IR 0.31% / 0.26% against 0.6%,
-11,652 um2). The top, built on the partition's route-9 views, is routed to GDS and views
-with 0 router violations, and its last repairs are made by a scripted stage on the
-routed database ([record](runs/2026-12-23-top-fix.rst)). Its latest whole sign-off run
-(signoff-13) passes 28 checks, every one but slack, clocks (worst slew 34.3 ps at TT)
-and sdc included. Func timing passes at every corner (setup +38.2 ps at SS, hold
-+8.3 ps at FF). It misses shift hold by
-17.6 ps at SS at 2 scan inputs of partition 2, which are timed from the partition's
-clock pin. Flat timing misses func hold at FF by 11.0 ps at partition 3's descriptor
-inputs, and the partitions' views read better than flat timing by more than 5 ps on
-most boundary pins. Each miss is listed in `signoff/pending`.
+11,652 um2). The top's fix-1 database, built on the partition's first views, passed
+28 checks of signoff-13, every one but slack. Those views proved optimistic at the
+partition pins: their input checks left out the derates and the input slew, their
+inputs had no slew limit, and they carry only the latest clock-to-output arc. The
+views are now written with derated checks tabled over the input slew and a 100 ps
+slew limit on every input, and the top derates their cell delays early by 0.90
+([record](runs/2026-12-23-views-and-route-10.rst)). Read with them, fix-1 has 115
+partition inputs over the slew limit (up to 1.43 ns on partition 3's scan inputs)
+and misses func hold by 0.3 ps at FF. The top is being rebuilt on the new views
+(route-10), with a fix stage that now calibrates its scan input repair against the
+shift constraints at SS. Each miss is listed in `signoff/pending`.
 
 The RTL is frozen at commit 23f2f41 (see below). The figures below come from the
 runs named in [runs/runs.rst](runs/runs.rst): the partition's route-9 and signoff-9 on
 commit 18c1df1, the top's fix-1 database (route-9 and the fix stage, as committed in
 841687e) with signoff-13 and the project's checks on that commit, and the testbench
-figures on commit 195ac95.
+figures on commit 195ac95. The top's rows still give fix-1 as read with the first
+views.
 
 ## Targets and results
 
@@ -115,17 +117,16 @@ failing test, and is recorded in `runs/`.
 Every item that a check misses stands in `signoff/pending` with its figure and cause,
 the command's checks as `LEVEL:check` and the project's own checks by name. In short:
 
-- The top's shift hold at 2 scan inputs of partition 2 (-17.6 ps at SS), timed from
-  the partition's clock pin where the partitions are timing models. The fix stage's
-  equivalent check on clk reads this inverted phase up to 14 ps better than sign-off.
-- Flat timing's func hold at FF (-11.0 ps at partition 3's descriptor inputs).
-- The boundary comparison of the partitions' views against flat timing, now with one
-  port reference in both runs. The views are optimistic: their input checks leave out
-  the derates (up to 19.5 ps on hold at SS), are written at a 0 ps input slew with no
-  slew limit on the view's inputs (up to 144 ps on the setup of the south-channel
-  inputs), and give only the latest clock-to-output arc (up to 21.5 ps on output hold).
-  New views and a new top are needed.
-- `make signoff` has not yet run from a clean checkout.
+- The top on the new partition views: route-10 is not yet routed. fix-1, read with
+  them, has 115 partition inputs over the 100 ps slew limit and a func hold miss of
+  0.3 ps at FF.
+- Flat timing's func hold at FF on fix-1 (-11.0 ps at partition 3's descriptor
+  inputs), which the new views now show to the top's repair.
+- The boundary comparison on fix-1 with the new views is within 5 ps on every pin
+  within the slew limit, and fails on the pins beyond it, where the views' checks are
+  extrapolated.
+- `make signoff` has not yet run from a clean checkout, and the hand-off release
+  waits for a signed top.
 
 The partition's hold at FF (+6.7 ps) is 1.0 ps thinner than route-6's, which the
 post-route stage's 12 ps hold margin did not keep, and its mutant score is 27 of 30 on
