@@ -123,3 +123,51 @@ database with the shift constraints and the slow corner alone, which read -35.8 
 fix-1 with the new views, as sign-off did, and makes each of the 24 scan inputs
 stricter by what the check on clk reads better: 4.7, 13.6 and 20.8 ps on partitions 1
 to 3. After routing it runs the script again and reports the result.
+
+Route-10 so far
+===============
+
+Route-10 rebuilds the top on the table views (commits f88f280 and 0be0ef3). Its stages
+up to global route read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-10a (single values)
+     - route-10
+   * - setup after the tree, SS (ps)
+     - +2.2
+     - +27.2
+   * - setup at global route before / after repair, SS (ps)
+     - -190.1 / -86.0
+     - -429.3 / -23.8
+   * - hold at global route after repair, SS (ps)
+     - -43.1
+     - -3.2
+   * - fast hold repair at global route
+     - stopped (RSZ-3009)
+     - stopped (RSZ-3009), then run again
+
+The hold repair at FF stopped twice on a net from a partition's decision pin into a
+held output buffer, where a hold miss at the output port (dec_data[158], -20.9 ps) can
+only be mended ahead of the buffer. Holding the nets whose loads are all held (421)
+did not cover it, since these nets also feed the decision counters. The top's hold
+repairs now release the held buffers while they run, hold them again after, and fail
+if one was taken out.
+
+The setup misses left at global route are on the descriptor valid inputs of the
+partitions (u_pair2/desc_valid[0] at -9.5 ps in the repair). The port's reference
+register is clocked 563.7 ps after clk at SS, and the partition's clock pin 190.9 ps,
+with its registers about 250 ps later. Most of the difference lies on the clk root's
+long net to the register clock mux:
+
+::
+
+   129.1 ^ wire4976/Y (BUFx12f_ASAP7_75t_SL)              slew  19.4
+   201.7 ^ u_clock_control.u_clk_mux.u_cell/A1            slew 218.7  (72.6 ps of wire)
+
+The tree stage balances the branches on the placement estimate of the clock wires
+(M5), and this net, buffered as a long wire before the tree, is slower once routed. It
+is not repaired here. The next step is to give the clock root's nets the tree's wire
+model or upper layers and to balance on global-route parasitics.
