@@ -167,7 +167,11 @@ long net to the register clock mux:
    129.1 ^ wire4976/Y (BUFx12f_ASAP7_75t_SL)              slew  19.4
    201.7 ^ u_clock_control.u_clk_mux.u_cell/A1            slew 218.7  (72.6 ps of wire)
 
-The tree stage balances the branches on the placement estimate of the clock wires
-(M5), and this net, buffered as a long wire before the tree, is slower once routed. It
-is not repaired here. The next step is to give the clock root's nets the tree's wire
-model or upper layers and to balance on global-route parasitics.
+Both nets of this stretch are clock nets with guides on M4 and M5. The one from
+wire4976 (at x = 210 um, y = 31 um) runs about 150 um to the mux (x = 89 um) with
+36 fF, where the phases get a clock buffer every 80 um. The placement's slew repair
+buffered the clk root as a long wire (up to 151 um) before the tree, and the tree stage
+balances the branches on the placement estimate of the clock wires, so the stretch
+reads slower once routed. It is not repaired in route-10. The next step is a line of
+clock buffers every 80 um from the clk port's buffer to the register clock mux, as the
+phases have, balanced again on the routed estimate.

@@ -23,7 +23,10 @@ slew limit on every input, and the top derates their cell delays early by 0.90
 partition inputs over the slew limit (up to 1.43 ns on partition 3's scan inputs)
 and misses func hold by 0.3 ps at FF. The top is being rebuilt on the new views
 (route-10), with a fix stage that now calibrates its scan input repair against the
-shift constraints at SS. Each miss is listed in `signoff/pending`.
+shift constraints at SS. At global route it misses setup by 23.8 ps at SS on the
+partitions' descriptor valid inputs, because the clk root's 150 um stretch to the
+register clock mux delays the port reference once routed. Each miss is listed in
+`signoff/pending`.
 
 The RTL is frozen at commit 23f2f41 (see below). The figures below come from the
 runs named in [runs/runs.rst](runs/runs.rst): the partition's route-9 and signoff-9 on
@@ -117,9 +120,11 @@ failing test, and is recorded in `runs/`.
 Every item that a check misses stands in `signoff/pending` with its figure and cause,
 the command's checks as `LEVEL:check` and the project's own checks by name. In short:
 
-- The top on the new partition views: route-10 is not yet routed. fix-1, read with
-  them, has 115 partition inputs over the 100 ps slew limit and a func hold miss of
-  0.3 ps at FF.
+- The top on the new partition views: route-10 is not yet routed, and misses setup
+  by 23.8 ps at global route on the descriptor valid inputs (the clk root's long
+  stretch to the register clock mux, which needs a line of clock buffers). fix-1,
+  read with the new views, has 115 partition inputs over the 100 ps slew limit and a
+  func hold miss of 0.3 ps at FF.
 - Flat timing's func hold at FF on fix-1 (-11.0 ps at partition 3's descriptor
   inputs), which the new views now show to the top's repair.
 - The boundary comparison on fix-1 with the new views is within 5 ps on every pin
