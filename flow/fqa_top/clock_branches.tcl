@@ -94,6 +94,24 @@ foreach inst [$block getInsts] {
   puts "figure ${prefix}_buffers $count"
 }
 
+# register clock lines
+# the clk and aclk muxes' A1 pins hang on their port's net, which the placement's slew
+# repair buffered as a long wire. A mux farther than one spacing from that net's source
+# gets a line of its own, since the 150 um stretch to the clk mux read 72.6 ps of wire
+# at SS once routed.
+foreach clock {clk aclk} {
+  set inst [$block findInst u_clock_control.u_${clock}_mux.u_cell]
+  set load [$inst findITerm A1]
+  set net [$load getNet]
+  lassign [net_source $net] x0 y0
+  lassign [$inst getLocation] x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) <= $repeater_distance} {
+    continue
+  }
+  set count [buffer_line $net $load ${clock}_root [list $x0 $x1 $x1] [list $y0 $y0 $y1]]
+  puts "figure ${clock}_root_buffers $count"
+}
+
 # long clock wires
 # the partitions' muxes, held out of the tree, hang straight on the clock port's net
 estimate_parasitics -placement
