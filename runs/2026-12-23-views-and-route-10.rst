@@ -172,6 +172,8 @@ wire4976 (at x = 210 um, y = 31 um) runs about 150 um to the mux (x = 89 um) wit
 36 fF, where the phases get a clock buffer every 80 um. The placement's slew repair
 buffered the clk root as a long wire (up to 151 um) before the tree, and the tree stage
 balances the branches on the placement estimate of the clock wires, so the stretch
-reads slower once routed. It is not repaired in route-10. The next step is a line of
-clock buffers every 80 um from the clk port's buffer to the register clock mux, as the
-phases have, balanced again on the routed estimate.
+reads slower once routed. The top's clock branches now give the clk and aclk register
+muxes such a line wherever their port's net runs farther than one spacing (80 um), as
+the phases have, ahead of the balancing (commit f1297fa). Route-10 was stopped at the
+tree stage's hold repair and started again from the tree with this change. Its routed
+figures are not yet available.

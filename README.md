@@ -25,7 +25,8 @@ and misses func hold by 0.3 ps at FF. The top is being rebuilt on the new views
 (route-10), with a fix stage that now calibrates its scan input repair against the
 shift constraints at SS. At global route it misses setup by 23.8 ps at SS on the
 partitions' descriptor valid inputs, because the clk root's 150 um stretch to the
-register clock mux delays the port reference once routed. Each miss is listed in
+register clock mux delays the port reference once routed. That stretch now gets a line
+of clock buffers, and route-10 has been started again from the tree stage. Each miss is listed in
 `signoff/pending`.
 
 The RTL is frozen at commit 23f2f41 (see below). The figures below come from the
@@ -122,7 +123,8 @@ the command's checks as `LEVEL:check` and the project's own checks by name. In s
 
 - The top on the new partition views: route-10 is not yet routed, and misses setup
   by 23.8 ps at global route on the descriptor valid inputs (the clk root's long
-  stretch to the register clock mux, which needs a line of clock buffers). fix-1,
+  stretch to the register clock mux, which now gets a line of clock buffers; not yet
+  rerun past the tree). fix-1,
   read with the new views, has 115 partition inputs over the 100 ps slew limit and a
   func hold miss of 0.3 ps at FF.
 - Flat timing's func hold at FF on fix-1 (-11.0 ps at partition 3's descriptor
