@@ -384,7 +384,7 @@ that the run did not reach the stage that gives the figure.
      - `partition views and route-10 <2026-12-23-views-and-route-10.rst>`__
    * - route-10
      - fqa_top
-     - rebuilt on the table views; global route reached (the fast hold repair run again after RSZ-3009), detailed routing under way at the end of the session
+     - rebuilt on the table views; global route reached, then started again from the tree stage with a line of clock buffers to the register clock muxes
      - -23.8 (global route, after repair; -429.3 before)
      - -80.7
      - -3.2 at SS (global route)
