@@ -392,3 +392,33 @@ that the run did not reach the stage that gives the figure.
      - not routed
      - not recorded
      - `partition views and route-10 <2026-12-23-views-and-route-10.rst>`__
+   * - signoff-14
+     - fqa_lane_pair
+     - rebuilt on a new machine from commit ada7a86 with an empty build folder (58 minutes to views), every figure equal to route-9's; whole sign-off run, SIGNOFF PASS, 28 passed, the 13 recorded figures equal to signoff-9's
+     - +9.5
+     - 0
+     - +6.7 at FF
+     - 0
+     - 0
+     - 3,399.7
+     - `rebuild and route-11 <2026-12-24-rebuild-and-route-11.rst>`__
+   * - route-11
+     - fqa_top
+     - rebuilt from commit ada7a86 on the partition's table views, with the clk root's clock line; to GDS (post-route stage setup +17.2 ps, hold +4.7 ps; fix stage shift hold at SS +42.6 ps)
+     - +12.2 (sign-off)
+     - 0
+     - +8.0 at FF (sign-off)
+     - 0
+     - 0 (router)
+     - 4,328.1
+     - `rebuild and route-11 <2026-12-24-rebuild-and-route-11.rst>`__
+   * - signoff-15
+     - fqa_top
+     - whole sign-off run on route-11, SIGNOFF PASS, 29 passed; flat timing then missed func hold at FF by 6.8 ps at the top's own scan inputs
+     - +12.2
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0
+     - 4,328.1
+     - `rebuild and route-11 <2026-12-24-rebuild-and-route-11.rst>`__

@@ -62,7 +62,9 @@ foreach bound {max min} limit {530 0} {
     error "fix: the func constraints have no line '$line'"
   }
 }
-# the top's own scan inputs (chains 0 to 7 and 32 on) keep the top's reference
+# the top's own scan inputs (chains 0 to 7 and 32 on) keep the top's reference, with
+# their hold stricter by the same offset as the other inputs on clk: route-11 met their
+# func hold at FF in sign-off and missed it by 6.8 ps in flat timing
 set top_scan_inputs {}
 foreach port [get_ports scan_in*] {
   regexp {\[(\d+)\]} [get_full_name $port] -> bit
@@ -72,7 +74,8 @@ foreach port [get_ports scan_in*] {
 }
 foreach bound {max min} limit {530 0} {
   set line "set_input_delay {*}\$clk_outside -$bound $limit \[get_ports scan_in*\]"
-  set replacement "set_input_delay {*}\$clk_outside -$bound $limit \[get_ports {[join $top_scan_inputs]}\]"
+  set offset_limit [expr {$bound eq "min" ? -$fix_input_hold_offset : $limit}]
+  set replacement "set_input_delay {*}\$clk_outside -$bound $offset_limit \[get_ports {[join $top_scan_inputs]}\]"
   if {$bound eq "min"} {
     append replacement "\n[join $scan_lines \n]"
   }
