@@ -64,8 +64,10 @@ foreach entry $held {
 }
 estimate_parasitics -placement
 
+# arrivals alone are brought up to date: a worst slack query here also found every
+# required time with its reconvergence credit, which took half of the top's tree stage
 proc clock_arrival {pin_name corner {clock clk}} {
-  sta::worst_slack_cmd max
+  sta::find_timing_cmd 0
   set pin [get_pins $pin_name]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   return [sta::time_sta_ui [dict get $times $clock $corner]]
