@@ -129,4 +129,99 @@ Flat timing references these inputs to the block's mean register arrival, which 
 partitions' registers bring earlier than the top's own (the launch reference was a
 partition 3 register at 282.5 ps, the capture register at 341.1 ps). The fix stage
 already makes the hold of the descriptor and drain inputs 20 ps stricter for this
-reason, and left the top's scan inputs out. It now gives them the same offset.
+reason, and left the top's scan inputs out. It now gives them the same offset
+(commit d66ec6a), and the fix stage was run again on the same post-route database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-11, first fix stage
+     - route-11, fix stage again
+   * - cells added by the fix stage
+     - 345
+     - 361
+   * - fix stage shift hold at SS after routing (ps)
+     - +42.6
+     - +45.8
+   * - sign-off setup at SS / hold at FF (ps)
+     - +12.2 / +8.0 (signoff-15)
+     - +9.6 / +7.9 (signoff-16)
+   * - flat func hold at FF (ps)
+     - -6.8
+     - +1.8
+   * - flat func setup at SS (ps)
+     - +11.1
+     - +11.1
+   * - cell area (um2)
+     - 4,328.1
+     - 4,329.2
+
+The whole sign-off run on it (signoff-16, ``-j 10``, on commit d66ec6a) ends SIGNOFF
+PASS with 29 checks passed. Its worst setup path is drain_valid to
+u_round_master.report_select[43] (+9.6 ps at SS), and its worst hold path an SI pin in
+the counters (+7.9 ps at FF, in both modes):
+
+::
+
+   setup/func/SS pass 0.009614 ns, drain_valid to u_round_master.report_select[43]$_SDFF_PN0_/D
+   hold/func/FF pass 0.007928 ns, u_counters.gen_lane[6].u_lane.pending[62][2]$_DFF_P_/QN
+                                  to u_counters.gen_lane[6].u_lane.pending[30][2]$_DFF_P_/SI
+   setup/shift/SS pass 0.40958 ns, axi_rst_n to u_clock_control.u_arst_sync.meta$_DFF_P_/D
+   SIGNOFF PASS fqa_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing on it:
+
+::
+
+   PASS flat func slow: setup 11.1 ps, hold 25.0 ps
+   PASS flat func fast: setup 277.8 ps, hold 1.8 ps
+   PASS flat shift slow: setup 399.7 ps, hold 25.0 ps
+   PASS flat shift fast: setup 650.8 ps, hold 7.9 ps
+
+Flat func hold at FF passes with 1.8 ps, the thinnest margin of the block.
+
+Project checks
+==============
+
+On the partition's rebuild and route-11 after the second fix stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - make check-routed
+     - pass; top SLVT 8.6% of 32,007 cells, hold buffers 5.4% of 4,329.2 um2, channels
+       8.64 um, 42 chains of 454 to 456 flops (0.4% off the mean); partition as route-9
+   * - make flat-timing
+     - pass, as above, and every bad case fails
+   * - make check-pins
+     - pass, and the south descriptor pin case fails
+   * - make scan-chain-table
+     - pass; the page is generated again from route-11's chain table
+   * - scan shift without delays
+     - pass on the partition's 8 chains and the block's 42; a chain with one scan input
+       tied low fails (chain 3, 29 wrong bits)
+   * - scan shift with delays, partition, SS and FF
+     - pass (8 chains, simulated latencies equal OpenSTA's within 0.1 ps)
+   * - scan shift with delays, block
+     - not run on route-11 (about 80 minutes a corner)
+   * - make ir-routed
+     - pass; the block at 1.25 times the heavier load, levels added, 2.030% (VDD) and
+       1.965% (VSS) against 3%; top func 1.314% / 1.313% at 1x fed from the bumps
+   * - make boundary-timing
+     - fail: 6 input pins of u_pair3 at SS read hold up to 5.4 ps better through the
+       view than flat (u_pair3/bcast_value[6], 72.6 against 68.7 ps), against 5 ps
+       allowed; every other gap within 5 ps, no pin over the slew limit
+   * - make phase-arrivals
+     - started, not finished before the record was written
+   * - make scan-shift-timed (block)
+     - not run
+
+The boundary miss is 0.4 ps over the comparison's allowance on pins where both
+readings pass hold by more than 68 ps. Its cause was not traced, and it stays listed.
+
+The top's views (``make views``, three corners side by side) report the early derate
+that each needs: 0.914 at SS, 0.917 at TT and 0.918 at FF, all above the 0.90 that the
+top's constraints use for a partition.

@@ -404,7 +404,7 @@ that the run did not reach the stage that gives the figure.
      - `rebuild and route-11 <2026-12-24-rebuild-and-route-11.rst>`__
    * - route-11
      - fqa_top
-     - rebuilt from commit ada7a86 on the partition's table views, with the clk root's clock line; to GDS (post-route stage setup +17.2 ps, hold +4.7 ps; fix stage shift hold at SS +42.6 ps)
+     - rebuilt from commit ada7a86 on the partition's table views, with the clk root's clock line; to GDS with the first fix stage (post-route stage setup +17.2 ps, hold +4.7 ps; fix stage shift hold at SS +42.6 ps)
      - +12.2 (sign-off)
      - 0
      - +8.0 at FF (sign-off)
@@ -421,4 +421,14 @@ that the run did not reach the stage that gives the figure.
      - 0
      - 0
      - 4,328.1
+     - `rebuild and route-11 <2026-12-24-rebuild-and-route-11.rst>`__
+   * - signoff-16
+     - fqa_top
+     - route-11 with the fix stage run again (commit d66ec6a, the top's own scan inputs' hold 20 ps stricter, 361 cells added); whole sign-off run, SIGNOFF PASS, 29 passed; flat timing passes (func hold +1.8 ps at FF); views written at SS, TT and FF
+     - +9.6
+     - 0
+     - +7.9 at FF
+     - 0
+     - 0
+     - 4,329.2
      - `rebuild and route-11 <2026-12-24-rebuild-and-route-11.rst>`__

@@ -11,51 +11,43 @@ counters, an AXI4-Lite register file and clock, reset and scan control. The bloc
 
 ![fqa_top routed](runs/pictures/fqa_top_routed.png)
 
-The design is **not signed off**. The partition is: its route-9 ends SIGNOFF PASS
-(signoff-9: setup +9.5 ps at SS, hold +6.7 ps at FF, IR 0.31% / 0.26% against 0.6%,
-11,652 um2). The top's fix-1 database, built on the partition's first views, passed
-28 checks of signoff-13, every one but slack. Those views proved optimistic at the
-partition pins: their input checks left out the derates and the input slew, their
-inputs had no slew limit, and they carry only the latest clock-to-output arc. The
-views are now written with derated checks tabled over the input slew and a 100 ps
-slew limit on every input, and the top derates their cell delays early by 0.90
-([record](runs/2026-12-23-views-and-route-10.rst)). Read with them, fix-1 has 115
-partition inputs over the slew limit (up to 1.43 ns on partition 3's scan inputs)
-and misses func hold by 0.3 ps at FF. The top is being rebuilt on the new views
-(route-10), with a fix stage that now calibrates its scan input repair against the
-shift constraints at SS. At global route it misses setup by 23.8 ps at SS on the
-partitions' descriptor valid inputs, because the clk root's 150 um stretch to the
-register clock mux delays the port reference once routed. That stretch now gets a line
-of clock buffers, and route-10 has been started again from the tree stage. Each miss is listed in
-`signoff/pending`.
+Both levels end SIGNOFF PASS in the `signoff` command. The partition, rebuilt with
+an empty build folder, gives every figure of its route-9 again (signoff-14: setup
++9.5 ps at SS, hold +6.7 ps at FF, IR 0.31% / 0.26% against 0.6%, 11,652 um2). The
+top's route-11, built on the partition's views with input checks tabled over the input
+slew, passes 29 checks (signoff-16: setup +9.6 ps at SS, hold +7.9 ps at FF). Flat
+timing of the whole block passes in both modes at SS and FF, with func hold at FF at
++1.8 ps ([record](runs/2026-12-24-rebuild-and-route-11.rst)). The design is not yet
+signed off as the specification defines it: the scan shift simulation with the routed
+delays has not run on route-11, and `make signoff` has not run as one command from a
+clean checkout. Open items are listed below and in `signoff/pending`.
 
 The RTL is frozen at commit 23f2f41 (see below). The figures below come from the
-runs named in [runs/runs.rst](runs/runs.rst): the partition's route-9 and signoff-9 on
-commit 18c1df1, the top's fix-1 database (route-9 and the fix stage, as committed in
-841687e) with signoff-13 and the project's checks on that commit, and the testbench
-figures on commit 195ac95. The top's rows still give fix-1 as read with the first
-views.
+runs named in [runs/runs.rst](runs/runs.rst): the partition's route-9 (signoff-9 on
+commit 18c1df1, rebuilt and signed again as signoff-14 on commit ada7a86), the top's
+route-11 with signoff-16 and the project's checks on commit d66ec6a, and the
+testbench figures on commit 195ac95.
 
 ## Targets and results
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| clock | 1.176 ns at SS, 35 ps setup and 10 ps hold uncertainty, 5% OCV | partition: setup +9.5 ps at SS, hold +6.7 ps at FF, func and shift; top: func setup +38.2 ps at SS, func hold +8.3 ps at FF, shift hold -17.6 ps at SS at 2 scan inputs of partition 2; flat timing: func hold -11.0 ps at FF, shift hold +26.8 ps at SS | signoff-9; signoff-13 (top); make flat-timing | partition met; top open |
+| clock | 1.176 ns at SS, 35 ps setup and 10 ps hold uncertainty, 5% OCV | partition: setup +9.5 ps at SS, hold +6.7 ps at FF, func and shift; top: func setup +9.6 ps at SS, hold +7.9 ps at FF in both modes, shift setup +409.6 ps at SS; flat timing: func setup +11.1 ps at SS, func hold +1.8 ps at FF, shift hold +7.9 ps at FF | signoff-14 (partition); signoff-16 (top); make flat-timing (route-11) | met |
 | throughput | 1 decision per cycle per lane | 1.0000 (lowest lane, workload run) | testbench, workload | met on RTL |
 | admission latency | at most 7 cycles | 6 cycles (decision at the port from edge a+5) | testbench, every run | met on RTL |
 | round broadcast | all eight copies within 5 cycles | written at edge 5 after the report's acceptance | testbench, drain run | met on RTL |
-| cells | about 98,000 (21,000 a partition, 14,000 top) | 104,848 synthesized (19,489 a partition, 26,894 top); placed 22,410 a partition (route-9) and 31,265 top (fix-1) | synthesis, routed databases | recorded |
+| cells | about 98,000 (21,000 a partition, 14,000 top) | 104,848 synthesized (19,489 a partition, 26,894 top); placed 22,410 a partition (route-9) and 32,007 top (route-11) | synthesis, routed databases | recorded |
 | SRAM macros | 48 | 48 (WAYS 4) | synthesis | met |
-| SLVT share | at most 25% of cells | 10.6% (partition, route-9), 8.7% (top, fix-1), routed | make check-routed | met |
+| SLVT share | at most 25% of cells | 10.6% (partition, route-9), 8.6% (top, route-11), routed | make check-routed | met |
 | partition utilization | 53% | 0.532 routed, 0.531 placed (projected) | make check-routed, CI floorplan check | met within one point |
 | channels | at most 10 um | 8.64 um | floorplan | met |
-| outline | 5:1 strip; at most 11,660 um2 (partition) and 67,500 um2 (top) | partition 116.64 x 99.90 um, 11,652 um2; top 584.064 x 115.56 um (5.05:1), 67,494 um2 | signoff-9, signoff-10 (goals) | met |
-| routing layers | partitions M1-M6, top M1-M7, M8-M9 grid only | partition within M2-M6, 0 router violations (signoff-9); top within M2-M7, 0 router violations (signoff-10) | signoff | met |
-| static IR drop | 3% at 1.25 times the heavier load | partition at 1x, func workload: 0.31% (VDD) / 0.26% (VSS) against its 0.6% share; top 0.78% / 0.77% against 1.8% (signoff-13, sign-off's own check), 1.31% / 1.31% fed from the bumps; the block, levels added at 1.25 times the heavier (func) load: 2.03% / 1.96% against 3% (route-9); shift 0.06% / 0.05% (partition) and 0.14% / 0.19% (top) at 1x | signoff-9, signoff-13, make ir-routed | met (estimates: SRAM power from the specification) |
-| port budgets | 530 ps, 590 ps, 470 ps, 1,100 ps, 4 ns | in the SDC; sign-off sdc check passes (partition signoff-9, top early run on this commit) | signoff | passes |
-| hold, lockup latches, hold buffers, chain balance | both modes and corners, under 8%, within 10% | partition hold +6.7 ps at FF in both modes; no chain crosses a phase, so no lockup latch; hold buffers 4.8% (partition, route-9), 5.1% (top, fix-1); the block's 42 chains of 454 to 456 flops, 0.4% off the mean; top shift hold open as in the clock row | signoff-9, signoff-13, make check-routed | partition met; top open |
-| scan shift | every chain shifts | the block's 42 chains shift a random pattern with random functional inputs, without delays and with the routed netlists' delays at SS and FF (reset tap), each chain driven and strobed against its own phase; the partition's 8 chains alike | make scan-shift, make scan-shift-timed (fix-1 netlists) | met |
-| pins | descriptors north over their lanes, decisions and drain south, clk south middle, AXI and scan west | every group on its edge and lane in the top's abstract, 1,123 pins | make check-pins (fix-1) | met |
+| outline | 5:1 strip; at most 11,660 um2 (partition) and 67,500 um2 (top) | partition 116.64 x 99.90 um, 11,652 um2; top 584.064 x 115.56 um (5.05:1), 67,494 um2 | signoff-14, signoff-16 (goals) | met |
+| routing layers | partitions M1-M6, top M1-M7, M8-M9 grid only | partition within M2-M6, 0 router violations (signoff-14); top within M2-M7, 0 router violations (signoff-16) | signoff | met |
+| static IR drop | 3% at 1.25 times the heavier load | partition at 1x, func workload: 0.31% (VDD) / 0.26% (VSS) against its 0.6% share; top 0.78% / 0.77% against 1.8% (signoff-16, sign-off's own check), 1.31% / 1.31% fed from the bumps; the block, levels added at 1.25 times the heavier (func) load: 2.03% / 1.97% against 3% (route-11); shift 0.06% / 0.05% (partition) and 0.14% / 0.19% (top) at 1x | signoff-14, signoff-16, make ir-routed | met (estimates: SRAM power from the specification) |
+| port budgets | 530 ps, 590 ps, 470 ps, 1,100 ps, 4 ns | in the SDC; sign-off sdc check passes (signoff-14, signoff-16) | signoff | passes |
+| hold, lockup latches, hold buffers, chain balance | both modes and corners, under 8%, within 10% | hold +6.7 ps (partition) and +7.9 ps (top) at FF in both modes; no chain crosses a phase, so no lockup latch; hold buffers 4.8% (partition, route-9), 5.4% (top, route-11); the block's 42 chains of 454 to 456 flops, 0.4% off the mean | signoff-14, signoff-16, make check-routed | met |
+| scan shift | every chain shifts | the block's 42 chains shift a random pattern with random functional inputs without delays, each chain driven and strobed against its own phase (route-11); the partition's 8 chains also with the routed netlist's delays at SS and FF (route-9). The block's chains with delays last ran on fix-1, not on route-11 | make scan-shift, make scan-shift-timed | met without delays; timed run open on route-11 |
+| pins | descriptors north over their lanes, decisions and drain south, clk south middle, AXI and scan west | every group on its edge and lane in the top's abstract, 1,123 pins | make check-pins (route-11) | met |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 100% branches, 27 of 30 mutants (partition, signoff-9); survivors listed in [runs](runs/2026-12-21-mutants.rst) | make ci, signoff | met |
 | control outputs after reset | none unknown | none unknown from the eighth cycle (Icarus, four-state) | make check-fourstate | met on RTL |
 
@@ -64,7 +56,7 @@ views.
 | level | outline | SRAMs | picture |
 |---|---|---|---|
 | fqa_lane_pair | 116.64 x 99.90 um | 8 fakeregfile_128x64, 2 fakeregfile_64x64 | [routed](runs/pictures/fqa_lane_pair_routed.png) (route-9), [placed](runs/pictures/fqa_lane_pair_placed.png) (route-2) |
-| fqa_top | 584.064 x 115.56 um | 8 fakeregfile_64x64, 4 fqa_lane_pair | [routed](runs/pictures/fqa_top_routed.png) (fix-1) and [pins](runs/pictures/fqa_top_pins.png) (route-9), [placed](runs/pictures/fqa_top_placed.png) (route-4, 601.344 um wide) |
+| fqa_top | 584.064 x 115.56 um | 8 fakeregfile_64x64, 4 fqa_lane_pair | [routed](runs/pictures/fqa_top_routed.png) and [pins](runs/pictures/fqa_top_pins.png) (route-11), [placed](runs/pictures/fqa_top_placed.png) (route-4, 601.344 um wide) |
 
 ## Building and testing
 
@@ -121,23 +113,20 @@ failing test, and is recorded in `runs/`.
 Every item that a check misses stands in `signoff/pending` with its figure and cause,
 the command's checks as `LEVEL:check` and the project's own checks by name. In short:
 
-- The top on the new partition views: route-10 is not yet routed, and misses setup
-  by 23.8 ps at global route on the descriptor valid inputs (the clk root's long
-  stretch to the register clock mux, which now gets a line of clock buffers; not yet
-  rerun past the tree). fix-1,
-  read with the new views, has 115 partition inputs over the 100 ps slew limit and a
-  func hold miss of 0.3 ps at FF.
-- Flat timing's func hold at FF on fix-1 (-11.0 ps at partition 3's descriptor
-  inputs), which the new views now show to the top's repair.
-- The boundary comparison on fix-1 with the new views is within 5 ps on every pin
-  within the slew limit, and fails on the pins beyond it, where the views' checks are
-  extrapolated.
-- `make signoff` has not yet run from a clean checkout, and the hand-off release
-  waits for a signed top.
+- The boundary comparison on route-11 finds 6 input pins of partition 3 whose hold at
+  SS reads up to 5.4 ps better through the view than flat, against 5 ps allowed. Every
+  other gap is within 5 ps, and both readings pass hold by more than 68 ps there.
+- The scan shift simulation of the block's chains with the routed delays has not run
+  on route-11.
+- Phase arrivals have not been measured again on route-11 (the table in the
+  specification comes from fix-1).
+- `make signoff` has not run as one command from a clean checkout. Both levels were
+  built here from an empty build folder, but in steps, and the top's fix stage was
+  changed and run again between them. The hand-off release waits for that run.
 
 The partition's hold at FF (+6.7 ps) is 1.0 ps thinner than route-6's, which the
 post-route stage's 12 ps hold margin did not keep, and its mutant score is 27 of 30 on
-this draw. The top's hold repair after the tree holds test_mode at 0 for run time (see
-the record).
+this draw. Flat func hold at FF passes with 1.8 ps. The top's hold repair after the
+tree holds test_mode at 0 for run time (see the record).
 
 The figures of this README come from the runs of the commits named at its top.
