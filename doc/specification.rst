@@ -665,9 +665,9 @@ turn, and both edges of p1 get nearly the same delay.
 The 3-bit STAGGER_TAP field of TEST_CONTROL selects the tap. It resets to tap 3, the
 tap nearest 2.5 ns at TT. The tap for each part is found at test and written by the
 test program before test. At the capture gates tap 0 at SS and tap 6 at FF come
-nearest 2.5 ns, and at the registers, which the chains see, taps 0 and 5 (see the
-stagger table below). Shift timing is signed with the tap select free, so every tap is
-timed.
+nearest 2.5 ns, and at the registers, which the chains see, tap 0 at SS and tap 5 or
+6 at FF (see the stagger table below). Shift timing is signed with the tap select free,
+so every tap is timed.
 
 .. list-table:: Tap delays, p0 to p1 at the capture gates, in ns (routed top, extracted wires, mean of rise and fall)
    :header-rows: 1
@@ -715,12 +715,12 @@ These figures come from scripts/tap_delays.tcl on the routed top (route-1).
 The stagger that the chains see adds the phase lines from the capture gates to each
 partition's clock mux and the partitions' own trees. make phase-arrivals measures it at
 every register of the block, for every tap at each corner. p2 and p3 trail p0 and p1
-by about half the scan period. The reset tap gives 2.70 ns at TT, within one tap step
-(0.32 ns) of a quarter period, as make phase-arrivals requires. At the registers tap 2
-(2.38 ns) comes nearer 2.5 ns at TT than the reset tap does, and at SS and FF taps 0
-and 5 come nearest.
+by about half the scan period. The reset tap gives 2.68 ns at TT, within one tap step
+(0.33 ns) of a quarter period, as make phase-arrivals requires. At the registers tap 2
+(2.37 ns) comes nearer 2.5 ns at TT than the reset tap does. At SS tap 0 comes nearest,
+and at FF taps 5 and 6 lie 0.12 ns either side of 2.5 ns.
 
-.. list-table:: Stagger, p1 at partition 1's registers after p0 at partition 0's, in ns (top route-9, mean arrivals with extracted wires)
+.. list-table:: Stagger, p1 at partition 1's registers after p0 at partition 0's, in ns (top route-11, mean arrivals with extracted wires)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -729,37 +729,37 @@ and 5 come nearest.
      - TT
      - FF
    * - 0
-     - 2.61
-     - 1.73
+     - 2.60
+     - 1.72
      - 1.24
    * - 1
-     - 3.09
-     - 2.04
-     - 1.47
+     - 3.11
+     - 2.06
+     - 1.48
    * - 2
-     - 3.59
-     - 2.38
+     - 3.58
+     - 2.37
      - 1.71
    * - 3
-     - 4.08
-     - 2.70
-     - 1.94
+     - 4.05
+     - 2.68
+     - 1.93
    * - 4
-     - 4.57
-     - 3.02
-     - 2.18
+     - 4.52
+     - 2.99
+     - 2.16
    * - 5
-     - 5.07
-     - 3.35
-     - 2.41
+     - 5.00
+     - 3.31
+     - 2.38
    * - 6
-     - 5.54
-     - 3.66
-     - 2.64
+     - 5.49
+     - 3.63
+     - 2.62
    * - 7
-     - 5.97
-     - 3.94
-     - 2.83
+     - 5.91
+     - 3.90
+     - 2.81
 
 Lockup latches
 --------------

@@ -215,7 +215,9 @@ On the partition's rebuild and route-11 after the second fix stage:
        view than flat (u_pair3/bcast_value[6], 72.6 against 68.7 ps), against 5 ps
        allowed; every other gap within 5 ps, no pin over the slew limit
    * - make phase-arrivals
-     - started, not finished before the record was written
+     - pass at SS, TT and FF; the reset tap staggers p1 by 2.68 ns at TT, and tap 0 as
+       the reset tap fails (1.723 ns); the specification's stagger table now gives
+       route-11's figures
    * - make scan-shift-timed (block)
      - not run
 

@@ -118,8 +118,6 @@ the command's checks as `LEVEL:check` and the project's own checks by name. In s
   other gap is within 5 ps, and both readings pass hold by more than 68 ps there.
 - The scan shift simulation of the block's chains with the routed delays has not run
   on route-11.
-- Phase arrivals have not been measured again on route-11 (the table in the
-  specification comes from fix-1).
 - `make signoff` has not run as one command from a clean checkout. Both levels were
   built here from an empty build folder, but in steps, and the top's fix stage was
   changed and run again between them. The hand-off release waits for that run.
