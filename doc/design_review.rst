@@ -246,15 +246,15 @@ does not exist yet.
        makes each of these inputs stricter by what the check on clk reads better
        (4.7, 13.6 and 20.8 ps on partitions 1 to 3 of fix-1).
      - signoff slack in shift mode (fix-1: partition 1's 9 misses of up to 93.4 ps
-       cleared, 2 scan inputs of partition 2 at -17.6 ps at SS; the calibrated stage
-       is open until the rebuilt top is signed)
+       cleared, 2 scan inputs of partition 2 at -17.6 ps at SS; route-11 with the
+       calibrated stage: shift hold passes, signoff-16)
    * - C7
      - The stagger rests on the delay line, and only the tap delays at the capture
        gates were measured.
      - medium
      - The phase arrivals at every partition's registers are measured for every tap
        at SS, TT and FF.
-     - make phase-arrivals (open: no routed top yet)
+     - make phase-arrivals (passes on route-11 at SS, TT and FF)
    * - C8
      - Partition hold is +7.7 ps at FF and flat func hold +5.5 ps, which leaves
        little room.
@@ -309,9 +309,10 @@ does not exist yet.
        top's constraints derate the views' cell delays early by 0.90, which covers
        the earliest clock-to-output at every corner (the views script reports the
        factor needed, 0.907 at SS).
-     - make boundary-timing, signoff electrical and slack (fix-1 on the new views:
-       115 slew misses, func hold -0.3 ps at FF, setup +30.4 ps at SS; open until the
-       rebuilt top is signed)
+     - make boundary-timing, signoff electrical and slack (route-11, signoff-16:
+       electrical and slack pass, no pin over the slew limit; the boundary comparison
+       is within 5 ps on every pin but 6 inputs of partition 3 at SS, up to 5.4 ps,
+       listed)
 
 The same review corrected the S3 loop budget to about 950 ps of logic after OCV and
 uncertainty, and moved the partition's clk and rst_n pins to its south edge, where the
