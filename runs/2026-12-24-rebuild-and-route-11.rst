@@ -212,7 +212,7 @@ On the partition's rebuild and route-11 after the second fix stage:
        1.965% (VSS) against 3%; top func 1.314% / 1.313% at 1x fed from the bumps
    * - make boundary-timing
      - fail: 6 input pins of u_pair3 at SS read hold up to 5.4 ps better through the
-       view than flat (u_pair3/bcast_value[6], 72.6 against 68.7 ps), against 5 ps
+       view than flat (bcast_value[6]: hold slack 616.2 against 610.8 ps), against 5 ps
        allowed; every other gap within 5 ps, no pin over the slew limit
    * - make phase-arrivals
      - pass at SS, TT and FF; the reset tap staggers p1 by 2.68 ns at TT, and tap 0 as
@@ -222,7 +222,8 @@ On the partition's rebuild and route-11 after the second fix stage:
      - not run
 
 The boundary miss is 0.4 ps over the comparison's allowance on pins where both
-readings pass hold by more than 68 ps. Its cause was not traced, and it stays listed.
+readings pass hold by more than 570 ps (bcast_value[1], [6], [8], [11], [12] and
+[13]). Its cause was not traced, and it stays listed.
 
 The top's views (``make views``, three corners side by side) report the early derate
 that each needs: 0.914 at SS, 0.917 at TT and 0.918 at FF, all above the 0.90 that the

@@ -115,7 +115,8 @@ the command's checks as `LEVEL:check` and the project's own checks by name. In s
 
 - The boundary comparison on route-11 finds 6 input pins of partition 3 whose hold at
   SS reads up to 5.4 ps better through the view than flat, against 5 ps allowed. Every
-  other gap is within 5 ps, and both readings pass hold by more than 68 ps there.
+  other gap is within 5 ps, and both readings pass hold by more than 570 ps at those
+  pins.
 - The scan shift simulation of the block's chains with the routed delays has not run
   on route-11.
 - `make signoff` has not run as one command from a clean checkout. Both levels were
