@@ -9,7 +9,8 @@ HASHES := build/flow_hash
 .NOTINTERMEDIATE:
 .SECONDEXPANSION:
 .PHONY: synth floorplan pdn ir scan global_place place chains cts global_route route eco fix final gds views ci-flow check-floorplan check-constraints check-cases FORCE \
-	ir-routed scan-shift scan-shift-timed flat-timing check-routed phase-arrivals scan-chain-table boundary-timing check-pins signoff signoff-pair signoff-top
+	ir-routed scan-shift scan-shift-timed flat-timing check-routed phase-arrivals scan-chain-table boundary-timing check-pins signoff signoff-pair signoff-top \
+	scan-shift-timed-pair build-pair build-top
 
 # content hashes
 # a stage depends on the hashes of its inputs. A hash file is rewritten only when the
@@ -316,18 +317,23 @@ scan-shift:
 	@echo "scan shift: fails as it must with one scan input tied low ($$(grep -h '^FAIL chain' build/scan_shift/broken.log | head -1))"
 
 # both levels' chains with the routed netlists' delays at SS and FF (the top takes about
-# 80 minutes a corner); a flop clocked a quarter period late must fail the partition
-scan-shift-timed:
+# 80 minutes a corner, so its corners are targets of their own that can run side by
+# side); a flop clocked a quarter period late must fail the partition
+scan-shift-timed: scan-shift-timed-pair scan-shift-timed-top-ss scan-shift-timed-top-ff
+
+scan-shift-timed-pair:
 	@mkdir -p build/scan_shift_timed
 	bash scripts/scan_shift.sh fqa_lane_pair build/scan_shift_timed/fqa_lane_pair_ss ss
 	bash scripts/scan_shift.sh fqa_lane_pair build/scan_shift_timed/fqa_lane_pair_ff ff
-	bash scripts/scan_shift.sh fqa_top build/scan_shift_timed/fqa_top_ss ss
-	bash scripts/scan_shift.sh fqa_top build/scan_shift_timed/fqa_top_ff ff
 	@if bash scripts/scan_shift.sh fqa_lane_pair build/scan_shift_timed/late late ss > build/scan_shift_timed/late.log 2>&1; then \
 		echo "scan shift timed: passed a flop clocked a quarter period late"; exit 1; \
 	fi
 	@grep -q '^FAIL chain' build/scan_shift_timed/late.log || { echo "scan shift timed: the late clock failed for another reason"; tail -5 build/scan_shift_timed/late.log; exit 1; }
 	@echo "scan shift timed: fails as it must with one flop's clock a quarter period late ($$(grep -h '^FAIL chain' build/scan_shift_timed/late.log | head -1))"
+
+scan-shift-timed-top-%:
+	@mkdir -p build/scan_shift_timed
+	bash scripts/scan_shift.sh fqa_top build/scan_shift_timed/fqa_top_$* $*
 
 flat-timing:
 	@mkdir -p build/flat_timing
@@ -446,22 +452,56 @@ check-routed:
 	exit $$status
 
 # the whole sign-off: both levels to GDS and views, the command on each, then the
-# project's own checks. Each step prints its verdict and the last line counts them.
-SIGNOFF_STEPS := signoff-pair signoff-top scan-shift scan-shift-timed flat-timing boundary-timing phase-arrivals check-routed ir-routed check-pins scan-chain-table
+# project's own checks. The steps run side by side as far as their inputs allow, at most
+# SIGNOFF_JOBS at a time: the partition's checks while the top is built, and the top's
+# two timed scan shift runs (about 80 minutes each) beside the rest. Each step writes
+# its own log in build/signoff_steps; the end lists every step's verdict and counts them.
+SIGNOFF_JOBS := 4
+SIGNOFF_CORES := 8
+SIGNOFF_STEPS := scan-shift-timed-top-ss scan-shift-timed-top-ff views-top signoff-pair signoff-top \
+	scan-shift-timed-pair scan-shift flat-timing boundary-timing phase-arrivals check-routed ir-routed \
+	check-pins scan-chain-table
 
 signoff-pair: $(macro_libs)
 	$(MAKE) --no-print-directory LEVEL=fqa_lane_pair gds views
-	signoff run signoff/fqa_lane_pair.toml
+	signoff run -j $(SIGNOFF_CORES) signoff/fqa_lane_pair.toml
 
 signoff-top: $(macro_libs)
 	$(MAKE) --no-print-directory LEVEL=fqa_top gds views
-	signoff run signoff/fqa_top.toml
+	signoff run -j $(SIGNOFF_CORES) signoff/fqa_top.toml
+
+# what each step waits for, and what it runs where that is not the target of its name
+build-pair:
+	$(MAKE) --no-print-directory LEVEL=fqa_lane_pair gds views
+build-top: build-pair
+	$(MAKE) --no-print-directory LEVEL=fqa_top gds
+step_after = build-top
+step_after_signoff-pair = build-pair $(macro_libs)
+step_after_scan-shift-timed-pair = build-pair
+step_after_signoff-top = build-top step-signoff-pair
+step_after_ir-routed = step-signoff-top
+step_after_check-pins = step-views-top
+step_run = $(MAKE) --no-print-directory $(1)
+step_run_views-top = $(MAKE) --no-print-directory LEVEL=fqa_top views
+step_run_signoff-pair = signoff run -j $(SIGNOFF_CORES) signoff/fqa_lane_pair.toml
+step_run_signoff-top = signoff run -j $(SIGNOFF_CORES) signoff/fqa_top.toml
+
+$(addprefix step-,$(SIGNOFF_STEPS)): step-%: $$(or $$(step_after_$$*),$$(step_after))
+	@mkdir -p build/signoff_steps
+	@start=$$(date +%s); echo "start $* $$(date -u +%H:%M)"; \
+	if $(or $(step_run_$*),$(call step_run,$*)) > build/signoff_steps/$*.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
+	echo "$$verdict $$(( ($$(date +%s) - start) / 60 )) min" > build/signoff_steps/$*.status; \
+	echo "== $* $$(cat build/signoff_steps/$*.status)"; \
+	grep -h "^PASS\|^FAIL\|SIGNOFF\|fails as it must\|passed\|^scan\|^ir\|^block" build/signoff_steps/$*.log | tail -12 | sed 's/^/   /'
 
 signoff:
+	@rm -rf build/signoff_steps
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix step-,$(SIGNOFF_STEPS)) || true
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+		status=$$(cat build/signoff_steps/$$step.status 2>/dev/null || echo "not run"); \
+		echo "$$step: $$status"; \
+		case $$status in passed*) passed=$$((passed + 1)) ;; *) failed=$$((failed + 1)) ;; esac; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
