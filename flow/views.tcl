@@ -20,12 +20,18 @@ close $target
 set ::clock_tree_built 1
 read_sdc $model_sdc
 
-# input slew budget
+# input and clock slew budgets
 # the model's checks are written as tables over the input slew up to the budget, which
 # every data input carries as its limit. A single check taken at the budget cost the
 # descriptor inputs, whose edges are about 20 ps, 31 ps of setup at SS.
+# The checks are also tabled over the clock's edge at the clk pin, up to the clock's own
+# budget. Taken with an ideal edge, they read input hold 3.7 ps better than the netlist
+# does under the top's 12.4 ps edge at SS (partition 3's bcast_value[6]), since a slower
+# edge delays the partition's clock tree and the capture with it.
 set slew_budget 100
 set slew_points [list 0 [expr {$slew_budget / 2}] $slew_budget]
+set clock_slew_budget 40
+set clock_slew_points [list 0 [expr {$clock_slew_budget / 2}] $clock_slew_budget]
 set data_inputs [get_ports -filter "direction == input && name != clk"]
 set_input_delay 0 -clock clk $data_inputs
 
@@ -78,21 +84,37 @@ proc input_margins {ports} {
   }
   return $margins
 }
+# each check's values in the table's order: a row for each input slew, a column for
+# each clock slew
 set margins {}
 foreach slew $slew_points {
   set_input_transition $slew $data_inputs
-  dict for {pin checks} [input_margins $data_inputs] {
-    dict for {check rfs} $checks {
-      dict for {rf value} $rfs {
-        dict lappend margins "$pin $check $rf" [format %.5f $value]
+  foreach clock_slew $clock_slew_points {
+    set_input_transition $clock_slew [get_ports clk]
+    dict for {pin checks} [input_margins $data_inputs] {
+      dict for {check rfs} $checks {
+        dict for {rf value} $rfs {
+          dict lappend margins "$pin $check $rf" [format %.5f $value]
+        }
       }
     }
   }
 }
+set points [expr {[llength $slew_points] * [llength $clock_slew_points]}]
 dict for {key values} $margins {
-  if {[llength $values] != [llength $slew_points]} {
-    error "views: $key is timed at [llength $values] of [llength $slew_points] input slews"
+  if {[llength $values] != $points} {
+    error "views: $key is timed at [llength $values] of $points input and clock slews"
   }
+}
+# what follows is measured with the ideal clock edge, as before the tables
+set_input_transition 0 [get_ports clk]
+proc table_rows {values} {
+  set rows {}
+  set width [llength $::clock_slew_points]
+  for {set i 0} {$i < [llength $values]} {incr i $width} {
+    lappend rows "\"[join [lrange $values $i [expr {$i + $width - 1}]] {, }]\""
+  }
+  return [join $rows {, }]
 }
 
 # library
@@ -107,7 +129,9 @@ foreach line [split [read $source] "\n"] {
   if {[regexp {^(\s*)lu_table_template\(template_1\)} $line -> indent]} {
     puts $target "${indent}lu_table_template($table_template) \{"
     puts $target "${indent}  variable_1 : constrained_pin_transition;"
+    puts $target "${indent}  variable_2 : related_pin_transition;"
     puts $target "${indent}  index_1(\"[join $slew_points {, }]\");"
+    puts $target "${indent}  index_2(\"[join $clock_slew_points {, }]\");"
     puts $target "${indent}\}"
   } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set check ""
@@ -119,10 +143,10 @@ foreach line [split [read $source] "\n"] {
       set line "${indent}${rf}_constraint($table_template)$rest"
     }
   } elseif {[regexp {^(\s*)values\("[^"]*"\);} $line -> indent] && $check ne "" && [dict exists $margins "$pin $check $rf"]} {
-    set line "${indent}values(\"[join [dict get $margins "$pin $check $rf"] {, }]\");"
+    set line "${indent}values([table_rows [dict get $margins "$pin $check $rf"]]);"
     incr written
-  } elseif {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ne "clk"} {
-    append line "\n${indent}max_transition : $slew_budget;"
+  } elseif {[regexp {^(\s*)direction : input;} $line -> indent]} {
+    append line "\n${indent}max_transition : [expr {$pin eq "clk" ? $clock_slew_budget : $slew_budget}];"
   }
   puts $target $line
 }
