@@ -324,9 +324,10 @@ make views writes to build/LEVEL/views/ from the level's final database.
      - LEVEL_slow.lib, LEVEL_typical.lib, LEVEL_fast.lib
      - timing model at SS, TT and FF, each written in a session with one corner and
        from the func constraints without their driving cells. The input checks are
-       tables over the input slew at 0, 50 and 100 ps, measured with the derates in
-       place, and every data input carries a 100 ps max_transition. Beyond it the
-       checks are extrapolated and hold reads too well, so the limit must be met. Only the
+       tables over the input slew at 0, 50 and 100 ps and the clock's edge at clk at
+       0, 20 and 40 ps, measured with the derates in place. Every data input carries a
+       100 ps max_transition and clk a 40 ps one. Beyond them the checks are
+       extrapolated and hold reads too well, so the limits must be met. Only the
        latest clock-to-output arc is written, so a user derates the model's cell
        delays early by 0.90 (the views' log gives the factor needed, 0.907 at worst)
    * - netlist
