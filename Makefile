@@ -316,9 +316,9 @@ scan-shift:
 	fi
 	@echo "scan shift: fails as it must with one scan input tied low ($$(grep -h '^FAIL chain' build/scan_shift/broken.log | head -1))"
 
-# both levels' chains with the routed netlists' delays at SS and FF (the top takes about
-# 80 minutes a corner, so its corners are targets of their own that can run side by
-# side); a flop clocked a quarter period late must fail the partition
+# both levels' chains with the routed netlists' delays at SS and FF (the top took 38
+# minutes a corner in route-12's run, so its corners are targets of their own that can
+# run side by side); a flop clocked a quarter period late must fail the partition
 scan-shift-timed: scan-shift-timed-pair scan-shift-timed-top-ss scan-shift-timed-top-ff
 
 scan-shift-timed-pair:
@@ -454,7 +454,7 @@ check-routed:
 # the whole sign-off: both levels to GDS and views, the command on each, then the
 # project's own checks. The steps run side by side as far as their inputs allow, at most
 # SIGNOFF_JOBS at a time: the partition's checks while the top is built, and the top's
-# two timed scan shift runs (about 80 minutes each) beside the rest. Each step writes
+# two timed scan shift runs (38 minutes each on route-12) beside the rest. Each step writes
 # its own log in build/signoff_steps; the end lists every step's verdict and counts them.
 SIGNOFF_JOBS := 4
 SIGNOFF_CORES := 8

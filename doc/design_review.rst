@@ -5,7 +5,7 @@ Garganey-FQA design review
 The plan was reviewed before design work by reviewers who had only the requirements
 and the plan, and who worked concrete cases through it. Rows R1 to R12 are the faults
 found then. Rows S1 to S6 are a second set of cases worked through the corrected
-plan, and row S7 was found while the lane was checked against it. Rows C1 to C12 were
+plan, and row S7 was found while the lane was checked against it. Rows C1 to C14 were
 found by reading the routed levels and their runs against the specification. Every fix is in the
 specification, and no requirement was eased. "open" marks a covering test or run that
 does not exist yet.
@@ -222,7 +222,7 @@ does not exist yet.
      - Both references stay, because sign-off picks its own, and flat timing prints
        the offset between them. The partitions' boundary paths are compared between
        the two in the closure record.
-     - make flat-timing, make boundary-timing (open: no routed top yet)
+     - make flat-timing, make boundary-timing (both pass on route-12)
    * - C5
      - Slew at 6 top pins passed in the flow's extraction and failed at sign-off.
      - medium
@@ -247,20 +247,22 @@ does not exist yet.
        (4.7, 13.6 and 20.8 ps on partitions 1 to 3 of fix-1).
      - signoff slack in shift mode (fix-1: partition 1's 9 misses of up to 93.4 ps
        cleared, 2 scan inputs of partition 2 at -17.6 ps at SS; route-11 with the
-       calibrated stage: shift hold passes, signoff-16)
+       calibrated stage: shift hold passes, signoff-16; route-12: signoff-18)
    * - C7
      - The stagger rests on the delay line, and only the tap delays at the capture
        gates were measured.
      - medium
      - The phase arrivals at every partition's registers are measured for every tap
        at SS, TT and FF.
-     - make phase-arrivals (passes on route-11 at SS, TT and FF)
+     - make phase-arrivals (passes on route-11 and route-12 at SS, TT and FF)
    * - C8
      - Partition hold is +7.7 ps at FF and flat func hold +5.5 ps, which leaves
        little room.
      - low
      - The post-route stage keeps its 12 ps hold margin.
-     - signoff slack, make flat-timing
+     - signoff slack, make flat-timing (open: route-12's partition reads +5.6 ps at
+       FF at sign-off against +8.7 ps in the post-route stage, at its scan and
+       broadcast inputs; flat func hold is +6.1 ps)
    * - C9
      - 39 lane pins (desc_ready[2:0], dec_valid[7:4] and some dec_data bits of lanes
        4 to 7) stood near the middle of the die, far from their lanes, because the
@@ -283,8 +285,8 @@ does not exist yet.
        clock skew along a chain was exercised.
      - low
      - The shift also runs with the routed netlist's delays from an SDF at SS and FF.
-     - make scan-shift-timed (the partition, and the top on fix-1 at SS and FF with
-       each chain driven and strobed against its own phase)
+     - make scan-shift-timed (the partition, and the top on fix-1 and route-12 at SS
+       and FF with each chain driven and strobed against its own phase)
 
    * - C12
      - Clock slew at TT reached 72.0 ps (at most 60 ps) at 11 registers of one top
@@ -312,7 +314,19 @@ does not exist yet.
      - make boundary-timing, signoff electrical and slack (route-11, signoff-16:
        electrical and slack pass, no pin over the slew limit; the boundary comparison
        is within 5 ps on every pin but 6 inputs of partition 3 at SS, up to 5.4 ps,
-       listed)
+       which C14 traces)
+   * - C14
+     - The views took their input checks with an ideal edge at the partition's clk
+       pin, while the top drives it with a 12.4 ps edge at SS, which delays the
+       partition's tree and the capture with it. Input hold read up to 3.7 ps better
+       through the view than flat for that reason, and 6 inputs of partition 3 went
+       past the boundary comparison's 5 ps (5.4 ps, with 1.6 ps from the view's
+       lumped pin capacitance).
+     - low
+     - The views table every input check over the clock's edge at clk (0, 20 and
+       40 ps) as well as the input slew, and clk carries a 40 ps max_transition.
+     - make boundary-timing (route-11 read with the new views: worst input gap
+       1.6 ps; route-12: worst input gap 1.6 ps, worst of all 4.9 ps, passes)
 
 The same review corrected the S3 loop budget to about 950 ps of logic after OCV and
 uncertainty, and moved the partition's clk and rst_n pins to its south edge, where the

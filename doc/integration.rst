@@ -191,7 +191,9 @@ program sets it for each part over AXI before test:
    TEST_CONTROL with the tap for the part in STAGGER_TAP and the phase to capture in
    CAPTURE_MASK (a single bit). The tap is the one whose delay is nearest 2.5 ns on
    the part, found at test (the specification, section Stagger, gives the delays of
-   every tap at each corner).
+   every tap at each corner). At the registers of route-12 it is tap 0 at SS
+   (2.58 ns), tap 2 at TT (2.35 ns) and tap 5 or 6 at FF (2.38 or 2.61 ns). The reset
+   tap, 3, gives 2.68 ns at TT.
 2. Raise test_mode. TEST_CONTROL is frozen while test_mode is 1, and neither an AXI
    write nor a reset changes it. The AXI slave then runs on scan_clk, and no normal
    AXI traffic is supported.

@@ -716,11 +716,11 @@ The stagger that the chains see adds the phase lines from the capture gates to e
 partition's clock mux and the partitions' own trees. make phase-arrivals measures it at
 every register of the block, for every tap at each corner. p2 and p3 trail p0 and p1
 by about half the scan period. The reset tap gives 2.68 ns at TT, within one tap step
-(0.33 ns) of a quarter period, as make phase-arrivals requires. At the registers tap 2
-(2.37 ns) comes nearer 2.5 ns at TT than the reset tap does. At SS tap 0 comes nearest,
-and at FF taps 5 and 6 lie 0.12 ns either side of 2.5 ns.
+(0.31 ns) of a quarter period, as make phase-arrivals requires. At the registers tap 2
+(2.35 ns) comes nearer 2.5 ns at TT than the reset tap does. At SS tap 0 comes nearest
+(2.58 ns), and at FF taps 5 and 6 lie 0.12 and 0.11 ns either side of 2.5 ns.
 
-.. list-table:: Stagger, p1 at partition 1's registers after p0 at partition 0's, in ns (top route-11, mean arrivals with extracted wires)
+.. list-table:: Stagger, p1 at partition 1's registers after p0 at partition 0's, in ns (top route-12, mean arrivals with extracted wires)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -729,25 +729,25 @@ and at FF taps 5 and 6 lie 0.12 ns either side of 2.5 ns.
      - TT
      - FF
    * - 0
-     - 2.60
-     - 1.72
-     - 1.24
-   * - 1
-     - 3.11
-     - 2.06
-     - 1.48
-   * - 2
-     - 3.58
-     - 2.37
+     - 2.58
      - 1.71
+     - 1.23
+   * - 1
+     - 3.07
+     - 2.03
+     - 1.46
+   * - 2
+     - 3.56
+     - 2.35
+     - 1.69
    * - 3
-     - 4.05
+     - 4.06
      - 2.68
      - 1.93
    * - 4
-     - 4.52
+     - 4.53
      - 2.99
-     - 2.16
+     - 2.15
    * - 5
      - 5.00
      - 3.31
@@ -755,10 +755,10 @@ and at FF taps 5 and 6 lie 0.12 ns either side of 2.5 ns.
    * - 6
      - 5.49
      - 3.63
-     - 2.62
+     - 2.61
    * - 7
-     - 5.91
-     - 3.90
+     - 5.92
+     - 3.91
      - 2.81
 
 Lockup latches
@@ -898,13 +898,13 @@ loads sets the drop. Sign-off measures the functional drop at each level, and a
 project script measures the shift drop and the combined drop at 1.25 times the heavier
 load, with the same grid model and the same per-instance power as sign-off in func.
 
-The routed levels give the static drops below at 1x, from make ir-routed on the
-partition's route-9 and the top's route-9 (commit a7558c3). Func takes each instance's
+The routed levels give the static drops below at 1x, from make ir-routed in the make
+signoff run of commit 8e5e7d9 (both levels' route-12). Func takes each instance's
 power from the workload as each level's sign-off run reports it, and shift the
 random-fill load. The top's figures include the partitions' current and feed the grid
 from the bumps, so they read higher than sign-off's own check, which feeds the M9 pins
-everywhere (0.78% and 0.77% in func, signoff-11). The partition's sign-off reads the
-same as the script (signoff-9). All figures rest on the specification's SRAM power and
+everywhere (0.78% in func, signoff-18). The partition's sign-off reads the same as
+the script (signoff-17). All figures rest on the specification's SRAM power and
 are estimates.
 
 .. list-table:: Static IR drop at 1x (VDD / VSS)
@@ -921,7 +921,7 @@ are estimates.
      - func
      - 29.2
      - 41.7
-     - 0.310 / 0.259
+     - 0.310 / 0.289
      - clock buffers at (77.4, 30.8) / (76.8, 30.5)
    * - fqa_lane_pair
      - shift
@@ -931,19 +931,19 @@ are estimates.
      - (81.5, 64.8) / (83.2, 57.5)
    * - fqa_top
      - func
-     - 134.3
-     - 191.8
-     - 1.314 / 1.311
+     - 134.8
+     - 192.6
+     - 1.314 / 1.313
      - partition 3 at (525.7, 60.0) / (525.7, 59.6)
    * - fqa_top
      - shift
-     - 14.5
-     - 20.7
-     - 0.142 / 0.194
-     - (31.3, 112.9) / (1.9, 11.1)
+     - 14.6
+     - 20.8
+     - 0.142 / 0.189
+     - an SRAM at (31.3, 112.9) / a delay line clock buffer at (29.1, 31.1)
 
 Func is the heavier load at both levels. With the two levels' drops added at 1.25
-times it, the block reads 2.03% on VDD and 1.96% on VSS against 3%. The VDD drop maps
+times it, the block reads 2.03% on VDD and 2.00% on VSS against 3%. The VDD drop maps
 of both levels in func are among the runs' pictures.
 
 Timing budgets

@@ -432,3 +432,63 @@ that the run did not reach the stage that gives the figure.
      - 0
      - 4,329.2
      - `rebuild and route-11 <2026-12-24-rebuild-and-route-11.rst>`__
+   * - route-12
+     - fqa_lane_pair
+     - ``make signoff`` from a clean checkout of commit 8e5e7d9 with an empty build folder; equal to route-9 up to global routing except for the order of the supply nets' connections, after which detailed routing took another course; views tabled over the clock's edge at clk
+     - +6.9 (post-route stage)
+     - 0
+     - +8.7 (post-route stage, SS and FF)
+     - 0
+     - 0 (router)
+     - 3,397.7
+     - `views over the clock edge, and make signoff <2026-12-24-clean-signoff.rst>`__
+   * - signoff-17
+     - fqa_lane_pair
+     - whole sign-off run on route-12 within make signoff, SIGNOFF PASS, 28 passed (lock not applicable in the clean checkout's folder)
+     - +6.9
+     - 0
+     - +5.6 at FF
+     - 0
+     - 0
+     - 3,397.7
+     - `views over the clock edge, and make signoff <2026-12-24-clean-signoff.rst>`__
+   * - route-12
+     - fqa_top
+     - ``make signoff`` from a clean checkout of commit 8e5e7d9, on the partition's route-12 views; to GDS with the fix stage (fix stage setup +9.1 ps, hold +28.3 ps at SS, shift hold at SS +63.7 ps)
+     - +9.1 (fix stage)
+     - 0
+     - +4.0 at FF (fix stage)
+     - 0
+     - 0 (router)
+     - 4,315.1
+     - `views over the clock edge, and make signoff <2026-12-24-clean-signoff.rst>`__
+   * - signoff-18
+     - fqa_top
+     - whole sign-off run on route-12 within make signoff, SIGNOFF PASS, 29 passed (lock not applicable in the clean checkout's folder)
+     - +9.1
+     - 0
+     - +8.8 at FF
+     - 0
+     - 0
+     - 4,315.1
+     - `views over the clock edge, and make signoff <2026-12-24-clean-signoff.rst>`__
+   * - signoff-19
+     - fqa_lane_pair
+     - ``signoff run --release`` on route-12 (release 1.0, commit 8e5e7d9's inputs), SIGNOFF PASS, 29 passed
+     - +6.9
+     - 0
+     - +5.6 at FF
+     - 0
+     - 0
+     - 3,397.7
+     - `views over the clock edge, and make signoff <2026-12-24-clean-signoff.rst>`__
+   * - signoff-20
+     - fqa_top
+     - ``signoff run --release`` on route-12 (release 1.0, commit 8e5e7d9's inputs), SIGNOFF PASS, 30 passed
+     - +9.1
+     - 0
+     - +8.8 at FF
+     - 0
+     - 0
+     - 4,315.1
+     - `views over the clock edge, and make signoff <2026-12-24-clean-signoff.rst>`__
