@@ -11,52 +11,51 @@ counters, an AXI4-Lite register file and clock, reset and scan control. The bloc
 
 ![fqa_top routed](runs/pictures/fqa_top_routed.png)
 
-Both levels end SIGNOFF PASS in the `signoff` command. The partition, rebuilt with
-an empty build folder, gives every figure of its route-9 again (signoff-14: setup
-+9.5 ps at SS, hold +6.7 ps at FF, IR 0.31% / 0.26% against 0.6%, 11,652 um2). The
-top's route-11, built on the partition's views with input checks tabled over the input
-slew, passes 29 checks (signoff-16: setup +9.6 ps at SS, hold +7.9 ps at FF). Flat
-timing of the whole block passes in both modes at SS and FF, with func hold at FF at
-+1.8 ps ([record](runs/2026-12-24-rebuild-and-route-11.rst)). The design is not yet
-signed off as the specification defines it: the scan shift simulation with the routed
-delays has not run on route-11, and `make signoff` has not run as one command from a
-clean checkout. Open items are listed below and in `signoff/pending`.
+Release 1.0 is commit 8e5e7d9. `make signoff` ran once from a clean checkout of that
+commit with an empty build folder and ended with every step passed: both levels
+SIGNOFF PASS (signoff-17, partition: setup +6.9 ps at SS, hold +5.6 ps at FF;
+signoff-18, top: setup +9.1 ps at SS, hold +8.8 ps at FF in both modes) and every
+project check, the scan shift of all 42 chains with the routed delays at SS and FF and
+the boundary comparison of the partitions' views against their netlists included
+([record](runs/2026-12-24-clean-signoff.rst)). `signoff run --release` then passed at
+both levels (signoff-19 and signoff-20). The design is signed off. What stays open is
+listed under Open items: the partition's hold margin is thinner than an earlier
+route's, and three mutants of this draw survive.
 
-The RTL is frozen at commit 23f2f41 (see below). The figures below come from the
-runs named in [runs/runs.rst](runs/runs.rst): the partition's route-9 (signoff-9 on
-commit 18c1df1, rebuilt and signed again as signoff-14 on commit ada7a86), the top's
-route-11 with signoff-16 and the project's checks on commit d66ec6a, and the
-testbench figures on commit 195ac95.
+The RTL is frozen at commit 23f2f41 (see below). Unless a row names another run, the
+figures below come from the `make signoff` run of commit 8e5e7d9 (the partition's and
+the top's route-12, signoff-17 and signoff-18), named in [runs/runs.rst](runs/runs.rst),
+and the testbench figures from commit 195ac95.
 
 ## Targets and results
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| clock | 1.176 ns at SS, 35 ps setup and 10 ps hold uncertainty, 5% OCV | partition: setup +9.5 ps at SS, hold +6.7 ps at FF, func and shift; top: func setup +9.6 ps at SS, hold +7.9 ps at FF in both modes, shift setup +409.6 ps at SS; flat timing: func setup +11.1 ps at SS, func hold +1.8 ps at FF, shift hold +7.9 ps at FF | signoff-14 (partition); signoff-16 (top); make flat-timing (route-11) | met |
+| clock | 1.176 ns at SS, 35 ps setup and 10 ps hold uncertainty, 5% OCV | partition: setup +6.9 ps at SS, hold +5.6 ps at FF, func and shift; top: func setup +9.1 ps at SS, hold +8.8 ps at FF in both modes, shift setup +407.0 ps at SS; flat timing: func setup +8.4 ps at SS, func hold +6.1 ps at FF, shift hold +8.8 ps at FF | signoff-17 (partition); signoff-18 (top); make flat-timing (route-12) | met |
 | throughput | 1 decision per cycle per lane | 1.0000 (lowest lane, workload run) | testbench, workload | met on RTL |
 | admission latency | at most 7 cycles | 6 cycles (decision at the port from edge a+5) | testbench, every run | met on RTL |
 | round broadcast | all eight copies within 5 cycles | written at edge 5 after the report's acceptance | testbench, drain run | met on RTL |
-| cells | about 98,000 (21,000 a partition, 14,000 top) | 104,848 synthesized (19,489 a partition, 26,894 top); placed 22,410 a partition (route-9) and 32,007 top (route-11) | synthesis, routed databases | recorded |
+| cells | about 98,000 (21,000 a partition, 14,000 top) | 104,848 synthesized (19,489 a partition, 26,894 top); placed 22,382 a partition and 31,838 top (route-12) | synthesis, routed databases | recorded |
 | SRAM macros | 48 | 48 (WAYS 4) | synthesis | met |
-| SLVT share | at most 25% of cells | 10.6% (partition, route-9), 8.6% (top, route-11), routed | make check-routed | met |
+| SLVT share | at most 25% of cells | 10.6% (partition), 8.7% (top), routed (route-12) | make check-routed | met |
 | partition utilization | 53% | 0.532 routed, 0.531 placed (projected) | make check-routed, CI floorplan check | met within one point |
 | channels | at most 10 um | 8.64 um | floorplan | met |
-| outline | 5:1 strip; at most 11,660 um2 (partition) and 67,500 um2 (top) | partition 116.64 x 99.90 um, 11,652 um2; top 584.064 x 115.56 um (5.05:1), 67,494 um2 | signoff-14, signoff-16 (goals) | met |
-| routing layers | partitions M1-M6, top M1-M7, M8-M9 grid only | partition within M2-M6, 0 router violations (signoff-14); top within M2-M7, 0 router violations (signoff-16) | signoff | met |
-| static IR drop | 3% at 1.25 times the heavier load | partition at 1x, func workload: 0.31% (VDD) / 0.26% (VSS) against its 0.6% share; top 0.78% / 0.77% against 1.8% (signoff-16, sign-off's own check), 1.31% / 1.31% fed from the bumps; the block, levels added at 1.25 times the heavier (func) load: 2.03% / 1.97% against 3% (route-11); shift 0.06% / 0.05% (partition) and 0.14% / 0.19% (top) at 1x | signoff-14, signoff-16, make ir-routed | met (estimates: SRAM power from the specification) |
-| port budgets | 530 ps, 590 ps, 470 ps, 1,100 ps, 4 ns | in the SDC; sign-off sdc check passes (signoff-14, signoff-16) | signoff | passes |
-| hold, lockup latches, hold buffers, chain balance | both modes and corners, under 8%, within 10% | hold +6.7 ps (partition) and +7.9 ps (top) at FF in both modes; no chain crosses a phase, so no lockup latch; hold buffers 4.8% (partition, route-9), 5.4% (top, route-11); the block's 42 chains of 454 to 456 flops, 0.4% off the mean | signoff-14, signoff-16, make check-routed | met |
-| scan shift | every chain shifts | the block's 42 chains shift a random pattern with random functional inputs without delays, each chain driven and strobed against its own phase (route-11); the partition's 8 chains also with the routed netlist's delays at SS and FF (route-9). The block's chains with delays last ran on fix-1, not on route-11 | make scan-shift, make scan-shift-timed | met without delays; timed run open on route-11 |
-| pins | descriptors north over their lanes, decisions and drain south, clk south middle, AXI and scan west | every group on its edge and lane in the top's abstract, 1,123 pins | make check-pins (route-11) | met |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 100% branches, 27 of 30 mutants (partition, signoff-9); survivors listed in [runs](runs/2026-12-21-mutants.rst) | make ci, signoff | met |
+| outline | 5:1 strip; at most 11,660 um2 (partition) and 67,500 um2 (top) | partition 116.64 x 99.90 um, 11,652 um2; top 584.064 x 115.56 um (5.05:1), 67,494 um2 | signoff-17, signoff-18 (goals) | met |
+| routing layers | partitions M1-M6, top M1-M7, M8-M9 grid only | partition within M2-M6, 0 router violations (signoff-17); top within M2-M7, 0 router violations (signoff-18) | signoff | met |
+| static IR drop | 3% at 1.25 times the heavier load | partition at 1x, func workload: 0.31% (VDD) / 0.29% (VSS) against its 0.6% share; top 0.78% against 1.8% (signoff-18, sign-off's own check), 1.31% / 1.31% fed from the bumps; the block, levels added at 1.25 times the heavier (func) load: 2.03% / 2.00% against 3%; shift 0.06% / 0.05% (partition) and 0.14% / 0.19% (top) at 1x (route-12) | signoff-17, signoff-18, make ir-routed | met (estimates: SRAM power from the specification) |
+| port budgets | 530 ps, 590 ps, 470 ps, 1,100 ps, 4 ns | in the SDC; sign-off sdc check passes (signoff-17, signoff-18) | signoff | passes |
+| hold, lockup latches, hold buffers, chain balance | both modes and corners, under 8%, within 10% | hold +5.6 ps (partition) and +8.8 ps (top) at FF in both modes; no chain crosses a phase, so no lockup latch; hold buffers 4.8% (partition), 5.1% (top); the block's 42 chains of 454 to 456 flops, 0.4% off the mean (route-12) | signoff-17, signoff-18, make check-routed | met |
+| scan shift | every chain shifts | the block's 42 chains shift a random pattern with random functional inputs, each chain driven and strobed against its own phase, without delays and with the routed netlists' cell and wire delays at SS and FF at the reset tap (route-12) | make scan-shift, make scan-shift-timed | met |
+| pins | descriptors north over their lanes, decisions and drain south, clk south middle, AXI and scan west | every group on its edge and lane in the top's abstract, 1,123 pins (route-12) | make check-pins | met |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines and branches (partition), 100% lines and 99.6% branches (top); 28 of 30 mutants (partition, signoff-17) and 29 of 30 (top, signoff-18); survivors listed in the [record](runs/2026-12-24-clean-signoff.rst) | make ci, signoff | met |
 | control outputs after reset | none unknown | none unknown from the eighth cycle (Icarus, four-state) | make check-fourstate | met on RTL |
 
 ## Layout
 
 | level | outline | SRAMs | picture |
 |---|---|---|---|
-| fqa_lane_pair | 116.64 x 99.90 um | 8 fakeregfile_128x64, 2 fakeregfile_64x64 | [routed](runs/pictures/fqa_lane_pair_routed.png) (route-9), [placed](runs/pictures/fqa_lane_pair_placed.png) (route-2) |
-| fqa_top | 584.064 x 115.56 um | 8 fakeregfile_64x64, 4 fqa_lane_pair | [routed](runs/pictures/fqa_top_routed.png) and [pins](runs/pictures/fqa_top_pins.png) (route-11), [placed](runs/pictures/fqa_top_placed.png) (route-4, 601.344 um wide) |
+| fqa_lane_pair | 116.64 x 99.90 um | 8 fakeregfile_128x64, 2 fakeregfile_64x64 | [routed](runs/pictures/fqa_lane_pair_routed.png) (route-12), [placed](runs/pictures/fqa_lane_pair_placed.png) (route-2) |
+| fqa_top | 584.064 x 115.56 um | 8 fakeregfile_64x64, 4 fqa_lane_pair | [routed](runs/pictures/fqa_top_routed.png) and [pins](runs/pictures/fqa_top_pins.png) (route-12), [placed](runs/pictures/fqa_top_placed.png) (route-4, 601.344 um wide) |
 
 ## Building and testing
 
@@ -73,10 +72,10 @@ the specification counts each SRAM's power in its place.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the four-state reset check, the partition through placement with its constraint and floorplan checks, the checks' bad-input cases, and the early sign-off run of both levels (about 15 minutes) |
-| `make signoff` | both levels from a clean checkout to GDS and views, the whole `signoff` run of each, then the project's own checks below; the steps run side by side where their inputs allow (at most 4 at a time, `SIGNOFF_JOBS`), each into its own log in `build/signoff_steps/`, and the last lines list each step's verdict (about 4.5 hours on 15 cores) |
+| `make signoff` | both levels from a clean checkout to GDS and views, the whole `signoff` run of each, then the project's own checks below; the steps run side by side where their inputs allow (at most 4 at a time, `SIGNOFF_JOBS`), each into its own log in `build/signoff_steps/`, and the last lines list each step's verdict (4 hours 15 minutes on 15 cores in the route-12 run) |
 | `make gds views LEVEL=fqa_lane_pair` | a level through synthesis, floorplan, grid, scan, placement, chains, clock tree, routing, post-route repair, fill, GDS and the hand-off views (also `LEVEL=fqa_top`) |
 | `make scan-shift` | shifts a random pattern through every chain of both routed netlists with the staggered phases (Icarus), and a broken chain that must fail |
-| `make scan-shift-timed` | both levels' chains with the routed netlists' cell and wire delays from an SDF at SS and FF, and a flop clocked a quarter period late that must fail the partition (the top takes about 80 minutes a corner; `scan-shift-timed-pair`, `scan-shift-timed-top-ss` and `scan-shift-timed-top-ff` run the parts alone) |
+| `make scan-shift-timed` | both levels' chains with the routed netlists' cell and wire delays from an SDF at SS and FF, and a flop clocked a quarter period late that must fail the partition (the top took 38 minutes a corner in the route-12 run; `scan-shift-timed-pair`, `scan-shift-timed-top-ss` and `scan-shift-timed-top-ff` run the parts alone) |
 | `make flat-timing` | the whole block flat in OpenSTA, both netlists with their parasitics, func and shift at SS and FF, and a bad SDC that must fail |
 | `make check-routed` | SLVT share, partition utilization, channels, hold-buffer area and chain balance on the routed databases, and a bad input that must fail |
 | `make ir-routed` | static IR drop of both routed levels in func (the workload's per-instance power from each level's sign-off run, so it runs after `signoff`) and shift, and the block's drop at 1.25 times the heavier load of each level |
@@ -110,22 +109,22 @@ failing test, and is recorded in `runs/`.
 
 ## Open items
 
-Every item that a check misses stands in `signoff/pending` with its figure and cause,
-the command's checks as `LEVEL:check` and the project's own checks by name. In short:
+Every item that a check misses would stand in `signoff/pending` with its figure and
+cause, the command's checks as `LEVEL:check` and the project's own checks by name. No
+check misses now, and the file is empty. Left open, without a failing check:
 
-- The boundary comparison on route-11 finds 6 input pins of partition 3 whose hold at
-  SS reads up to 5.4 ps better through the view than flat, against 5 ps allowed. Every
-  other gap is within 5 ps, and both readings pass hold by more than 570 ps at those
-  pins.
-- The scan shift simulation of the block's chains with the routed delays has not run
-  on route-11.
-- `make signoff` has not run as one command from a clean checkout. Both levels were
-  built here from an empty build folder, but in steps, and the top's fix stage was
-  changed and run again between them. The hand-off release waits for that run.
-
-The partition's hold at FF (+6.7 ps) is 1.0 ps thinner than route-6's, which the
-post-route stage's 12 ps hold margin did not keep, and its mutant score is 27 of 30 on
-this draw. Flat func hold at FF passes with 1.8 ps. The top's hold repair after the
-tree holds test_mode at 0 for run time (see the record).
+- The partition's hold at FF is +5.6 ps on route-12, 2.1 ps thinner than route-6's
+  +7.7 ps, which the post-route stage's 12 ps hold margin did not keep: its own
+  reading at the end was +8.7 ps. The worst paths start at the partition's scan and
+  broadcast inputs, where sign-off drives the ports with its own cells.
+- The mutants of this draw that no test catches: two in the partition (the write
+  clock of a lane's queue-state SRAM inverted, and lane 1's way_write_mask[1] stuck
+  at 1) and one in the top (the displacement term of lane 3's pending_set in the
+  decision counters inverted). Each needs a better test.
+- The same inputs at the same thread count gave a partition that differs from
+  route-9's after detailed routing. The tree stage listed the supply nets'
+  connections in another order, and the cause is not traced.
+- The top's shift IR figures and every SRAM figure are estimates (see the integration
+  notes).
 
 The figures of this README come from the runs of the commits named at its top.
