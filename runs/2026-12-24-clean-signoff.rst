@@ -274,9 +274,11 @@ for each level:
    SIGNOFF PASS fqa_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 These are signoff-19 (partition) and signoff-20 (top). The lock check passes in both.
-The record check compares with runs/signoff.csv, which still holds signoff-14's and
-signoff-16's figures; route-12's lie within its 2%, and the file was not written
-again, since a release run cannot record.
+The record check compared with runs/signoff.csv, which then held signoff-14's and
+signoff-16's figures; route-12's lie within its 2%. A release run cannot record, so
+two whole runs with ``--record`` followed on the same databases (signoff-21, partition,
+SIGNOFF PASS with 28 passed; signoff-22, top, SIGNOFF PASS with 29 passed), and
+runs/signoff.csv now holds route-12's figures.
 
 Hand-off views
 --------------

@@ -492,3 +492,23 @@ that the run did not reach the stage that gives the figure.
      - 0
      - 4,315.1
      - `views over the clock edge, and make signoff <2026-12-24-clean-signoff.rst>`__
+   * - signoff-21
+     - fqa_lane_pair
+     - whole sign-off run on route-12 with ``--record``, which wrote route-12's figures to runs/signoff.csv; SIGNOFF PASS, 28 passed
+     - +6.9
+     - 0
+     - +5.6 at FF
+     - 0
+     - 0
+     - 3,397.7
+     - `views over the clock edge, and make signoff <2026-12-24-clean-signoff.rst>`__
+   * - signoff-22
+     - fqa_top
+     - whole sign-off run on route-12 with ``--record``, which wrote route-12's figures to runs/signoff.csv; SIGNOFF PASS, 29 passed
+     - +9.1
+     - 0
+     - +8.8 at FF
+     - 0
+     - 0
+     - 4,315.1
+     - `views over the clock edge, and make signoff <2026-12-24-clean-signoff.rst>`__

@@ -1,28 +1,28 @@
 name,figure,value
 fqa_lane_pair,bench_decisions_per_cycle,1
-fqa_lane_pair,cell_area_um2,3399.74
+fqa_lane_pair,cell_area_um2,3397.69
 fqa_lane_pair,core_area_um2,11589.4
 fqa_lane_pair,die_area_um2,11652.3
 fqa_lane_pair,excepted_endpoints,0
 fqa_lane_pair,exceptions,4
-fqa_lane_pair,hold_slack_ns,0.006695
+fqa_lane_pair,hold_slack_ns,0.005633
 fqa_lane_pair,period_ns,1.176
-fqa_lane_pair,power_mw,29.4073
-fqa_lane_pair,setup_slack_ns,0.009535
+fqa_lane_pair,power_mw,29.4047
+fqa_lane_pair,setup_slack_ns,0.006912
 fqa_lane_pair,synth_cells,19489
 fqa_lane_pair,timed_endpoints,17452
-fqa_lane_pair,wire_length_um,210873
+fqa_lane_pair,wire_length_um,210819
 fqa_top,bench_decisions_per_cycle,1
-fqa_top,cell_area_um2,4329.22
+fqa_top,cell_area_um2,4315.08
 fqa_top,core_area_um2,67179
 fqa_top,die_area_um2,67494.4
 fqa_top,excepted_endpoints,1526
 fqa_top,exceptions,15
-fqa_top,hold_slack_ns,0.007928
+fqa_top,hold_slack_ns,0.008767
 fqa_top,max_delays_ns,8.528
 fqa_top,period_ns,1.176
-fqa_top,power_mw,135.682
-fqa_top,setup_slack_ns,0.009614
+fqa_top,power_mw,135.65
+fqa_top,setup_slack_ns,0.009104
 fqa_top,synth_cells,26894
 fqa_top,timed_endpoints,21732
-fqa_top,wire_length_um,269420
+fqa_top,wire_length_um,269324
