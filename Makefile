@@ -103,7 +103,7 @@ $(eval $(call stage,eco.odb,$(BUILD)/routed.odb flow/eco.tcl $(wildcard flow/$(L
 # a level's last repairs on the routed database, where it has them, come before the hand-off
 fix_script = $(wildcard flow/$(LEVEL)/fix.tcl)
 final_from = $(if $(fix_script),fix,eco)
-$(if $(fix_script),$(eval $(call stage,fix.odb,$(BUILD)/eco.odb $(fix_script) $(wildcard flow/$(LEVEL)/shift_hold.tcl flow/$(LEVEL)/held_nets.tcl) constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc,$(fix_script))))
+$(if $(fix_script),$(eval $(call stage,fix.odb,$(BUILD)/eco.odb $(fix_script) $(wildcard flow/$(LEVEL)/shift_hold.tcl flow/$(LEVEL)/held_nets.tcl flow/$(LEVEL)/extract.tcl) constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc,$(fix_script))))
 $(eval $(call stage,final.odb,$(BUILD)/$(final_from).odb flow/final.tcl constraints/$(LEVEL)_func.sdc,flow/final.tcl))
 $(BUILD)/final.odb: export FINAL_FROM := $(final_from)
 # hold and the electrical limits at FF, in a session of its own, before any hand-off view

@@ -8,7 +8,7 @@
 #     takes the port reference 16.0 ps earlier than the top's own registers.
 #   shift hold -17.6 ps at SS at partition 2's scan inputs after fix-1, whose repair
 #     check on clk read the phase's check up to 14 ps better.
-# Only the cells that the repairs add or resize move.
+# Only the cells that the repairs add or resize move, and only their nets are routed again.
 set corners {slow typical fast}
 
 # settings (here, not in settings.tcl, which every stage of the top reads)
@@ -92,10 +92,14 @@ close $target
 # extracted parasitics
 # every corner reads the same extraction, since the kit has one rules file. It is read
 # before the SDC, which picks its port reference registers at the mean clock arrival,
-# and again after it, so that its port loads count.
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/reports/fix_before.spef
+# and again after it, so that its port loads count. The extraction runs in a session of
+# its own, because this one keeps the unchanged nets' routed wires.
+proc extract {db spef} {
+  exec env LEVEL=fqa_top EXTRACT_DB=$db EXTRACT_SPEF=$spef \
+    openroad -threads 4 -no_init -no_splash -exit $::root/flow/fqa_top/extract.tcl \
+    >& [file rootname $spef]_extract.log
+}
+extract $build/eco.odb $build/reports/fix_before.spef
 foreach corner $corners {
   read_spef -corner $corner $build/reports/fix_before.spef
 }
@@ -132,7 +136,6 @@ proc shift_hold {db spef table} {
 }
 lassign [shift_hold $build/eco.odb $build/reports/fix_before.spef $build/reports/fix_shift_hold_before.tsv] \
   shift_slacks worst
-file delete $build/reports/fix_before.spef
 puts "figure fix_shift_hold_before_slow_ps [format %.1f $worst]"
 set calibrated 0
 dict for {name shift_slack} $shift_slacks {
@@ -177,24 +180,99 @@ proc worst_register_clock_slew {corner} {
   return [list $worst $worst_pin]
 }
 
-# the state before the repairs, to find what they change
-set placed_before {}
-foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [lsort [lmap it [$net getITerms] {$it getName}]]
+# the placement and pins of every cell and net, to find what a round of edits changes
+proc snapshot {} {
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set pins [$net getName] [lsort [lmap it [$net getITerms] {$it getName}]]
+    }
+  }
+  return [list $placed $pins]
+}
+
+# Legalises and routes a round of edits since the snapshot and since
+# global_route -start_incremental. The cells that were there before stay where they are,
+# and only the nets with new pins and those of new, moved or resized cells lose their
+# wires. Every other net keeps its wires, since routing every net again after route-13's
+# repairs left setup at -0.5 ps and hold at FF at -1.2 ps.
+proc route_changes {before round} {
+  global build
+  set block [ord::get_db_block]
+  lassign $before placed pins
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed {}
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} {
+      incr added
+    }
+    if {![dict exists $placed $name] || [dict get $placed $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      foreach it [$inst getITerms] {
+        set net [$it getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set changed [$net getName] 1
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [lsort [lmap it [$net getITerms] {$it getName}]]} {
+      dict set changed $name 1
+    }
+  }
+  puts "figure fix_${round}_cells_added $added"
+  puts "figure fix_${round}_nets_changed [dict size $changed]"
+  global_route -end_incremental -congestion_report_file $build/reports/fix_${round}_congestion.rpt
+
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  puts "figure fix_${round}_nets_routed $unrouted"
+  detailed_route -output_drc $build/reports/fix_${round}_drc.rpt -verbose 1
+  set violations [router_violations $build/reports/fix_${round}_drc.rpt]
+  puts "figure fix_${round}_drc_violations $violations"
+  stage_check "router violations after the $round round" $violations <= 0
 }
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# the resizer's edits report to the global router, which must hold routes by then
+# the global router records the nets that each round changes, for the detailed router
 global_route
+set before [snapshot]
+global_route -start_incremental
 
 # clock leaves
 # a leaf with a register clock pin over fix_clock_slew ps at TT is split at the widest gap
@@ -290,6 +368,37 @@ foreach net $split_leaves {
 }
 global_connect
 puts "figure fix_leaves_split $split_count"
+
+# the split leaves and their parents are routed and extracted before the repairs, since
+# the repairs would time them on the wires that they had before. On route-13 the split
+# of leaf 80 added a pin to its parent, whose new route delayed leaf 25 by 4.1 ps at FF
+# and left a scan path there at +4.5 ps after a repair that had read +9.8 ps.
+set spef $build/reports/fix_before.spef
+if {$split_count > 0} {
+  route_changes $before clock
+  write_db $build/reports/fix_clock.odb
+  file delete $spef
+  set spef $build/reports/fix_clock.spef
+  extract $build/reports/fix_clock.odb $spef
+  file delete $build/reports/fix_clock.odb
+  set before [snapshot]
+  global_route -start_incremental
+}
+
+# parasitics for the repairs
+# the resizer estimates the nets that it changes or adds from their Steiner trees. Every
+# other net keeps its extracted parasitics, which are read again over the estimates. The
+# estimates are made after the leaves are routed, since the estimator stops (EST-0104) on
+# nets edited after it ran. With the extraction alone the resizer took wire load models
+# for the new buffers (EST-0027), and estimates from global routes stopped the slew repair
+# (RSZ-0074) on a net whose global route had not been updated.
+source $platform/setRC.tcl
+estimate_parasitics -placement
+puts "figure fix_setup_estimated_slow_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+file delete $spef
 report_figures before
 # FIX_DRY=1 reports the figures and worst paths before the repairs and stops
 if {[info exists ::env(FIX_DRY)]} {
@@ -316,80 +425,66 @@ foreach inst $held {
 }
 
 # setup, then hold
-# setup is repaired to fix_setup_margin before every wire is routed again, since routing
-# again lost 6.1 ps of setup in a second build of release 1.0 (3.2 to -2.9 ps).
-# Hold is repaired to fix_hold_margin against the repair constraints above.
+# setup is repaired to fix_setup_margin, since routing the repairs moved setup by up to
+# 6.1 ps in a second build of release 1.0 (3.2 to -2.9 ps). Hold is repaired to
+# fix_hold_margin against the repair constraints above.
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $fix_setup_margin} {
   repair_timing -setup -setup_margin $fix_setup_margin -repair_tns 100
 }
 repair_timing -hold -setup_margin $fix_setup_margin -hold_margin $fix_hold_margin
 
-# legalisation
-# the cells that were there before stay where they are; only new and resized cells move
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+# input buffers
+# the setup repair only sizes cells up, and an input buffer with one partition pin as its
+# load is fastest at a middle size. On route-13 the BUFx12f at desc_valid[4] left
+# u_pair2's pin at +5.1 ps, and a BUFx6f gave +7.2 ps. Each input buffer on a path under
+# fix_setup_margin takes the buffer of its own threshold flavour that gives its paths the
+# most setup, unless that costs hold below fix_hold_margin. It runs after the hold
+# repair, since the estimator stops (EST-0104) on cells that were swapped before it.
+proc through_slack {inst path_delay scene} {
+  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  set ends [find_timing_paths -through $output -path_delay $path_delay -scenes $scene]
+  if {![llength $ends]} {
+    return 1e6
   }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# what the repairs changed: nets with new pins, and those of new, moved or resized cells
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {![dict exists $placed_before $name] || [lrange [dict get $placed_before $name] 0 1] ne $now} {
-    foreach it [$inst getITerms] {
-      set net [$it getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] 1
-      }
+set input_buffers {}
+foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $fix_setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+  set port [$block findBTerm [get_full_name [get_property $end startpoint]]]
+  if {$port eq "NULL" || [$port getIoType] ne "INPUT"} continue
+  foreach it [[$port getNet] getITerms] {
+    set inst [$it getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [lsearch -exact $input_buffers $inst] < 0} {
+      lappend input_buffers $inst
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort [lmap it [$net getITerms] {$it getName}]]} {
-    dict set changed $name 1
+set resized 0
+foreach inst $input_buffers {
+  set original [[$inst getMaster] getName]
+  regexp {_([A-Z]+)$} $original -> flavour
+  set best $original
+  set best_setup [through_slack $inst max slow]
+  set hold_floor [expr {min([through_slack $inst min fast], $fix_hold_margin)}]
+  set masters [lsort -unique [lmap cell [get_lib_cells */BUFx*_ASAP7_75t_$flavour] {get_name $cell}]]
+  foreach master $masters {
+    if {[string match *xp* $master] || [string match *x1p* $master]} continue
+    replace_cell [$inst getName] $master
+    set setup [through_slack $inst max slow]
+    if {$setup > $best_setup && [through_slack $inst min fast] >= $hold_floor} {
+      set best $master
+      set best_setup $setup
+    }
+  }
+  replace_cell [$inst getName] $best
+  if {$best ne $original} {
+    puts "fix: [$inst getName] $original to $best, setup [format %.1f $best_setup] ps"
+    incr resized
   }
 }
-set cells_added 0
-foreach inst [$block getInsts] {
-  if {![dict exists $placed_before [$inst getName]]} {
-    incr cells_added
-  }
-}
-puts "figure fix_cells_added $cells_added"
-puts "figure fix_nets_changed [dict size $changed]"
-global_route -congestion_report_file $build/reports/fix_congestion.rpt
-
-# every signal wire is routed again along the new guides. The router, given the unchanged
-# wires as they stand and guides for the changed nets alone, found 887 nets broken and
-# stopped.
-set rerouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "figure fix_nets_rerouted $rerouted"
-
-# detailed route
-detailed_route -output_drc $build/reports/fix_drc.rpt -verbose 1
+puts "figure fix_input_buffers_resized $resized"
+route_changes $before repair
 check_antennas -report_file $build/reports/fix_antennas.txt
-set violations [router_violations $build/reports/fix_drc.rpt]
-puts "figure fix_drc_violations $violations"
-stage_check "router violations" $violations <= 0
 
 # the database is written ahead of extraction, which drops the router's patches
 write_db $build/fix.odb
