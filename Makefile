@@ -10,7 +10,7 @@ HASHES := build/flow_hash
 .SECONDEXPANSION:
 .PHONY: synth floorplan pdn ir scan global_place place chains cts global_route route eco fix final gds views ci-flow check-floorplan check-constraints check-cases FORCE \
 	ir-routed scan-shift scan-shift-timed flat-timing check-routed phase-arrivals scan-chain-table boundary-timing check-pins signoff signoff-pair signoff-top \
-	scan-shift-timed-pair build-pair build-top compare-builds
+	scan-shift-timed-pair build-pair build-top compare-builds prove-mutant-30
 
 # content hashes
 # a stage depends on the hashes of its inputs. A hash file is rewritten only when the
@@ -257,6 +257,16 @@ check-fourstate:
 		echo "fourstate: the check passed a design whose reset never arrives"; exit 1; \
 	else \
 		echo "fourstate: fails as it must on tests/cases/fourstate/fqa_sync.sv"; \
+	fi
+
+# partition mutant 30: the proof that it changes no port of the lane, with its controls,
+# and the proof on the harness that frees valid words too, which must fail
+prove-mutant-30:
+	bash scripts/prove_mutant_30.sh build/mutant_30
+	@if bash scripts/prove_mutant_30.sh build/mutant_30_bad --bad > /dev/null; then \
+		echo "mutant 30: the proof passed the harness that frees valid words"; exit 1; \
+	else \
+		echo "mutant 30: fails as it must with --bad"; \
 	fi
 
 ci-function: $(macro_libs)
