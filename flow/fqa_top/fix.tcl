@@ -245,6 +245,9 @@ proc route_changes {before round} {
   puts "figure fix_${round}_cells_added $added"
   puts "figure fix_${round}_nets_changed [dict size $changed]"
   global_route -end_incremental -congestion_report_file $build/reports/fix_${round}_congestion.rpt
+  if {[dict size $changed] == 0} {
+    return
+  }
 
   foreach name [dict keys $changed] {
     set net [$block findNet $name]
@@ -484,6 +487,25 @@ foreach inst $input_buffers {
 }
 puts "figure fix_input_buffers_resized $resized"
 route_changes $before repair
+
+# hold on the routed repairs
+# the hold repair timed its own buffers' nets on estimates, and on route-14 the path from
+# u_pair1's dec_data[90] to u_event_channel.tap_kind[6] came out of routing at +3.7 ps at
+# FF. Hold is repaired once more on a new extraction, and only what that changes is
+# routed again.
+write_db $build/reports/fix_repair.odb
+extract $build/reports/fix_repair.odb $build/reports/fix_repair.spef
+file delete $build/reports/fix_repair.odb
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $build/reports/fix_repair.spef
+}
+file delete $build/reports/fix_repair.spef
+report_figures routed
+set before [snapshot]
+global_route -start_incremental
+repair_timing -hold -setup_margin $fix_setup_margin -hold_margin $fix_hold_margin
+route_changes $before hold
 check_antennas -report_file $build/reports/fix_antennas.txt
 
 # the database is written ahead of extraction, which drops the router's patches
