@@ -1125,3 +1125,8 @@ top's post-route stage. The post-route setup repairs therefore aim at 15 ps
 (6 + 6.8, rounded up), ahead of the last full routing of each level. The partition's
 post-route hold repair aims at 12 ps (6 + 3.3, with the few picoseconds that a
 partition loses in the block's flat timing).
+
+The top's last repair stage routes only what it changes. The split clock leaves are
+routed and extracted first, then the repairs are timed on that extraction, with only
+their own nets estimated, and the detailed router lays out those nets while every
+other net keeps its wires. The margins above still apply to it.

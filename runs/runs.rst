@@ -592,3 +592,43 @@ that the run did not reach the stage that gives the figure.
      - 0 (router); 1 slew violation
      - not read
      - `a build that repeats itself <2026-12-24-repeatable-build.rst>`__
+   * - route-13-fix-1
+     - fqa_top
+     - route-13-eco's eco database through a fix stage that routes only the changed nets (one round), final and final_fast; stopped by final_fast
+     - +8.3 (final stage)
+     - 0
+     - +4.5 at FF (final_fast)
+     - not read
+     - 0 (router)
+     - not read
+     - `the top's fix stage <2026-12-24-top-fix-rounds.rst>`__
+   * - route-13-fix-2
+     - fqa_top
+     - the same with the split clock leaves routed and extracted before the repairs; stopped by the final stage's setup check
+     - +5.1 (final stage)
+     - 0
+     - not reached
+     - not read
+     - 0 (router)
+     - not read
+     - `the top's fix stage <2026-12-24-top-fix-rounds.rst>`__
+   * - route-14
+     - fqa_top
+     - commit 3687bcf in the project folder on route-13's routed top: eco (equal to route-13-eco and route-14b), fix with its input buffers sized, final; stopped by final_fast
+     - +7.2 (final stage)
+     - 0
+     - +3.7 at FF (final_fast)
+     - not read
+     - 0 (router)
+     - not read
+     - `the top's fix stage <2026-12-24-top-fix-rounds.rst>`__
+   * - route-14b
+     - fqa_top
+     - the same in the second build's folder; eco database equal to route-14's (5c9daebe); its fix stage was stopped for the next commit
+     - +3.9 (eco stage)
+     - not read
+     - -6.4 (eco stage)
+     - not read
+     - 0 (router)
+     - not read
+     - `the top's fix stage <2026-12-24-top-fix-rounds.rst>`__
