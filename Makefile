@@ -238,7 +238,7 @@ build/macros/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_li
 
 # continuous integration
 # Each step prints its verdict; the last line counts the steps that passed and failed.
-CI_STEPS := ci-function check-fourstate ci-flow check-cases ci-early-pair ci-early-top
+CI_STEPS := ci-function check-fourstate prove-mutant-30 ci-flow check-cases ci-early-pair ci-early-top
 
 ci:
 	@passed=0; failed=0; \

@@ -85,7 +85,7 @@ the specification counts each SRAM's power in its place.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the four-state reset check, the partition through placement with its constraint and floorplan checks, the checks' bad-input cases, and the early sign-off run of both levels (about 15 minutes) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the four-state reset check, the equivalence proof of partition mutant 30, the partition through placement with its constraint and floorplan checks, the checks' bad-input cases, and the early sign-off run of both levels (about 15 minutes) |
 | `make signoff` | both levels from a clean checkout to GDS and views, the whole `signoff` run of each, then the project's own checks below; the steps run side by side where their inputs allow (at most 4 at a time, `SIGNOFF_JOBS`), each into its own log in `build/signoff_steps/`, and the last lines list each step's verdict (4 hours 15 minutes on 15 cores in the route-12 run) |
 | `make gds views LEVEL=fqa_lane_pair` | a level through synthesis, floorplan, grid, scan, placement, chains, clock tree, routing, post-route repair, fill, GDS and the hand-off views (also `LEVEL=fqa_top`) |
 | `make scan-shift` | shifts a random pattern through every chain of both routed netlists with the staggered phases (Icarus), and a broken chain that must fail |
@@ -97,6 +97,7 @@ the specification counts each SRAM's power in its place.
 | `make phase-arrivals` | arrival of each scan clock phase at the registers that it shifts, for every tap, at SS, TT and FF |
 | `make check-pins` | the top's abstract against the pin plan, with a pin map picture |
 | `make scan-chain-table` | the block's chain definitions and the scan chain page of the documents (`doc/scan_chains.rst`, generated) |
+| `make prove-mutant-30` | proves that partition mutant 30 (lane 1's way_write_mask[1] stuck at 1) changes no port of the lane and no SRAM pin: the lane is cut from `rtl/` with its SRAMs as free inputs and run twice from the all-zero state, the second copy reading free values in bits 63:1 of every invalid way-1 word, and ABC's dprove finds the two equal; a harness that frees valid words too, a run without the all-zero start and the proof on that first harness must all fail (about 2 minutes). It does not cover the SRAM models, other start states or the pair's registers around the lane |
 | `make ir LEVEL=...` | static IR drop on the floorplan with the macros' power |
 | `make picture-routed-LEVEL` | a picture of a routed level from its GDS |
 
