@@ -5,7 +5,7 @@ Garganey-FQA design review
 The plan was reviewed before design work by reviewers who had only the requirements
 and the plan, and who worked concrete cases through it. Rows R1 to R12 are the faults
 found then. Rows S1 to S6 are a second set of cases worked through the corrected
-plan, and row S7 was found while the lane was checked against it. Rows C1 to C15 were
+plan, and row S7 was found while the lane was checked against it. Rows C1 to C16 were
 found by reading the routed levels and their runs against the specification. Every fix is in the
 specification, and no requirement was eased. "open" marks a covering test or run that
 does not exist yet.
@@ -342,6 +342,16 @@ does not exist yet.
        fails the build on a router violation, an electrical miss or slack under its
        level's target.
      - make compare-builds on two clean builds of one commit
+   * - C16
+     - The top's last repair stage routed every net again after its repairs, which it
+       had timed on wire load models for its new cells. On route-13 it ended at setup
+       -0.5 ps at SS and hold -1.2 ps at FF, having read +6.6 ps of setup before.
+     - high
+     - The stage works in rounds: split clock leaves, then the repairs on their
+       extraction with only the changed nets estimated, then hold again on the routed
+       repairs. Each round routes only the nets that it changed.
+     - route-13-fix-1, route-13-fix-2, route-14 (open until a build passes the final
+       stages)
 
 The same review corrected the S3 loop budget to about 950 ps of logic after OCV and
 uncertainty, and moved the partition's clk and rst_n pins to its south edge, where the

@@ -113,28 +113,34 @@ more on that extraction, and only what this changes is routed again.
      - route-13-fix-1 (one round)
      - route-13-fix-2 (clock round first)
      - route-14 (input buffers sized)
+     - route-15 (hold round)
    * - nets routed by the fix stage
      - 32,871
      - about 700 (357 changed, 347 new)
      - 6, then 1,228
      - 6, then 1,236
+     - 6, 1,236, then 157
    * - fix stage runtime
      - about 25 min
      - 22 min
      - 39 min
      - 41 min
+     - 54 min
    * - setup at SS after fix (repair constraints, three corners)
      - -0.5 ps
      - +8.4 ps
      - +7.9 ps
+     - +10.0 ps
      - +10.0 ps
    * - shift hold at SS
      - +4.0 ps
      - +12.9 ps
      - +14.3 ps
      - +14.3 ps
+     - +14.3 ps
    * - slew violations
      - 1
+     - 0
      - 0
      - 0
      - 0
@@ -143,11 +149,35 @@ more on that extraction, and only what this changes is routed again.
      - +8.3 ps
      - +5.1 ps (fails)
      - +7.2 ps
+     - +9.0 ps
    * - final_fast hold at FF
      - not reached
      - +4.5 ps (fails)
      - not reached
      - +3.7 ps (fails)
+     - +8.2 ps
+
+Route-15 ran the whole ``make signoff`` in the project folder with that stage (commit
+54dde6c for the flow), from route-14's eco database, and route-15b ran the top's fix,
+final and GDS stages beside it in the second build. The hold round repaired 16 cells
+and the final stages passed in both::
+
+   figure fix_hold_cells_added 16
+   figure fix_hold_nets_changed 32
+   figure final_wns_ps 9.0
+   figure final_hold_fast_ps 8.2
+
+The two builds are not the same after the hold round. Route-15's hold round routed
+157 nets and route-15b's 143, from equal inputs. The incremental global route destroys
+the wires of every net that it routes again, and it chose a different set of nets in
+each build, although it chose the same 1,236 nets in the repair round. The final DEFs
+hold the same cells in the same places and differ in the routes of 23 of 33,281 nets,
+with every stage figure equal to 0.1 ps. Which internal state of the global router
+parts is not known. The top's global-route databases of route-13 and route-13b also
+differed in bytes where their DEFs and guides were equal, and that may be the same
+cause. A full global route after each round's edits in place of the incremental one,
+which destroys no wire, would leave only the changed nets to the detailed router. That
+has not been tried.
 
 Not checked
 ===========
