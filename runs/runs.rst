@@ -632,3 +632,43 @@ that the run did not reach the stage that gives the figure.
      - 0 (router)
      - not read
      - `the top's fix stage <2026-12-24-top-fix-rounds.rst>`__
+   * - route-15
+     - fqa_top
+     - ``make signoff`` in the project folder (flow of commit 54dde6c) from route-14's eco database: fix with its hold round, final, GDS, views and the project's checks
+     - +9.0 (final stage)
+     - 0
+     - +8.2 at FF (final_fast)
+     - not read
+     - 0 (router)
+     - 4,310.4
+     - `the top's fix stage <2026-12-24-top-fix-rounds.rst>`__
+   * - route-15b
+     - fqa_top
+     - the same top stages in the second build's folder; every stage figure equal to route-15's, final DEF differs in the routes of 23 of 33,281 nets
+     - +9.0 (final stage)
+     - 0
+     - +8.2 at FF (final_fast)
+     - not read
+     - 0 (router)
+     - not read
+     - `the top's fix stage <2026-12-24-top-fix-rounds.rst>`__
+   * - signoff-26
+     - fqa_lane_pair
+     - whole sign-off run on route-13 within route-15's make signoff, SIGNOFF PASS, 29 passed
+     - +12.4
+     - 0
+     - +9.4 at FF
+     - 0
+     - 0
+     - 3,401.4
+     - `the top's fix stage <2026-12-24-top-fix-rounds.rst>`__
+   * - signoff-27
+     - fqa_top
+     - whole sign-off run on route-15 within make signoff, SIGNOFF FAIL, 29 passed; only record failed (wire length 263,457 um against route-12's recorded 269,320 um)
+     - +9.1
+     - 0
+     - +8.2 func and +5.7 shift at FF
+     - 0
+     - 0
+     - 4,310.4
+     - `the top's fix stage <2026-12-24-top-fix-rounds.rst>`__

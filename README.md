@@ -34,7 +34,17 @@ a build at the stage that misses, and is not yet signed off (see
 its flow (route-13 and route-13b) gave the same partition in every stage database, and
 the partition is signed off on it (signoff-23; `signoff run --release` signoff-24, 29
 passed). Their top was the same up to its post-route stage, which stopped the build on
-73 slew violations. The figures in the table below are still release 1.0's.
+73 slew violations.
+
+The top's last repair stage now routes only the nets that its repairs change
+([record](runs/2026-12-24-top-fix-rounds.rst)). With it, route-15 (`make signoff` in
+the project folder, flow of commit 54dde6c, on route-13's routed top) passed every
+stage check: setup +9.0 ps at SS and hold +8.2 ps at FF. Its sign-off run (signoff-27)
+passed 29 checks and failed only record, which compares with the figures recorded for
+route-12 (wire length 263,457 um against 269,320 um). The top is not yet
+signed off for release 1.0.1, because a second build of the same stages (route-15b)
+gives the same figures but differs in the routes of 23 of 33,281 nets, so the top does
+not yet repeat. The figures in the table below are still release 1.0's.
 
 The RTL is frozen at commit 23f2f41 (see below). Unless a row names another run, the
 figures below come from the `make signoff` run of commit 8e5e7d9 (the partition's and
@@ -69,7 +79,7 @@ and the testbench figures from commit 195ac95.
 | level | outline | SRAMs | picture |
 |---|---|---|---|
 | fqa_lane_pair | 116.64 x 99.90 um | 8 fakeregfile_128x64, 2 fakeregfile_64x64 | [routed](runs/pictures/fqa_lane_pair_routed.png) (route-13), [placed](runs/pictures/fqa_lane_pair_placed.png) (route-2) |
-| fqa_top | 584.064 x 115.56 um | 8 fakeregfile_64x64, 4 fqa_lane_pair | [routed](runs/pictures/fqa_top_routed.png) and [pins](runs/pictures/fqa_top_pins.png) (route-12), [placed](runs/pictures/fqa_top_placed.png) (route-4, 601.344 um wide) |
+| fqa_top | 584.064 x 115.56 um | 8 fakeregfile_64x64, 4 fqa_lane_pair | [routed](runs/pictures/fqa_top_routed.png) (route-15), [pins](runs/pictures/fqa_top_pins.png) (route-12), [placed](runs/pictures/fqa_top_placed.png) (route-4, 601.344 um wide) |
 
 ## Building and testing
 
