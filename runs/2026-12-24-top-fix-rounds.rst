@@ -179,6 +179,27 @@ cause. A full global route after each round's edits in place of the incremental 
 which destroys no wire, would leave only the changed nets to the detailed router. That
 has not been tried.
 
+Route-15's ``make signoff`` then ran the project's checks on it. Both timed scan shifts,
+the boundary comparison, the pin, chain and routed-design checks and the partition's
+sign-off passed. Flat timing failed on func hold at FF::
+
+   PASS flat func slow: setup 17.7 ps, hold 26.4 ps
+   FAIL flat func fast: hold -2.7 ps
+   PASS flat shift fast: setup 651.7 ps, hold 5.7 ps
+
+The path runs from desc_valid[6] through input4428 (BUFx6f, which the new sizing did not
+touch) into u_pair3 to ``u_lane0.s0_packet``. Flat timing takes its port reference at a
+register inside u_pair0 (285.9 ps at FF), earlier than the top's own reference. The fix
+stage holds these inputs 20 ps stricter for that reason, and in every run of this record
+its hold repair stopped at u_pair3/desc_valid[0] at -6.5 ps against that stricter
+constraint (``[WARNING RSZ-0064] Unable to repair all hold checks within margin.``), where
+route-12 met flat func hold at +6.1 ps. On route-15's final database that pin reads
+setup +21.6 ps at SS and hold +13.0 ps at FF with the top's own constraints, so the 7 ps
+of delay that the stricter hold needs would leave setup at about 14.6 ps, under the
+repair's setup margin of 15 ps, and the repair leaves it. That margin was set against
+routing every net again, which the stage no longer does. Repairing these inputs' hold
+against a smaller setup margin is the next step, and has not been run.
+
 Not checked
 ===========
 

@@ -41,8 +41,11 @@ The top's last repair stage now routes only the nets that its repairs change
 the project folder, flow of commit 54dde6c, on route-13's routed top) passed every
 stage check: setup +9.0 ps at SS and hold +8.2 ps at FF. Its sign-off run (signoff-27)
 passed 29 checks and failed only record, which compares with the figures recorded for
-route-12 (wire length 263,457 um against 269,320 um). The top is not yet
-signed off for release 1.0.1, because a second build of the same stages (route-15b)
+route-12 (wire length 263,457 um against 269,320 um). Route-15's own checks
+passed except flat timing, whose func hold at FF is -2.7 ps on desc_valid[6] into
+u_pair3, a hold that the fix stage's repair leaves because the delay would take setup
+under its 15 ps margin. The top is not yet signed off for release 1.0.1, because of that
+miss and because a second build of the same stages (route-15b)
 gives the same figures but differs in the routes of 23 of 33,281 nets, so the top does
 not yet repeat. The figures in the table below are still release 1.0's.
 
@@ -134,19 +137,21 @@ failing test, and is recorded in `runs/`.
 
 ## Open items
 
-Every item that a check misses would stand in `signoff/pending` with its figure and
-cause, the command's checks as `LEVEL:check` and the project's own checks by name. No
-check misses now, and the file is empty. Left open, without a failing check:
+Every item that a check misses stands in `signoff/pending` with its figure and cause,
+the command's checks as `LEVEL:check` and the project's own checks by name: now the
+top's flat func hold at FF and the top's record of route-15. Left open, without a
+failing check:
 
 - Release 1.0 is not rebuilt by its own commit (route-12b above). The flow of release
-  1.0.1 repeats itself, but its top is not yet built to the end: the post-route stage's
-  slew repair timed its new buffers on wire load models and stopped on 73 slew
-  violations. It now reads the global routes' estimates, and the stage run again on
-  route-13's routed top passed its checks (setup +3.9 ps, no slew violation). The fix
-  stage that follows then failed its own checks after routing every wire again: setup
-  -0.5 ps at SS, hold -1.2 ps at FF, shift hold +4.0 ps at SS against 6 ps, and one
-  slew violation. The top on release 1.0.1's flow does not yet close, and is not signed
-  off.
+  1.0.1 repeats itself through the top's eco stage. Its fix stage now routes only what
+  its repairs change and passes every stage check (route-15), but a second build of it
+  (route-15b) differs in the routes of 23 nets, because the incremental global route
+  destroys and routes again a set of nets that is not the same from build to build.
+  Both builds give the same figures. A full global route after each round's edits,
+  which destroys no wire, has not been tried.
+- Sign-off reads the top's shift hold at FF at +5.7 ps on route-15 (signoff-27), under
+  the 6 ps that the flow's targets set for func. The fix stage checks shift hold at SS
+  only.
 - The top's two global-route databases of route-13 and route-13b differ in bytes,
   though their DEFs, guides and pin access are equal and so is the routed database that
   follows. The difference is not found.
@@ -157,7 +162,9 @@ check misses now, and the file is empty. Left open, without a failing check:
   the extraction. The stages now read the extraction first, and read 5.6 ps there.
 - One mutant of this draw survives: lane 1's way_write_mask[1] stuck at 1 in the
   partition. It changes only bits of invalid way-1 words that nothing reads, so no test
-  can catch it (see [the record](runs/2026-12-24-repeatable-build.rst)). The two other
+  can catch it (see [the record](runs/2026-12-24-repeatable-build.rst)), and
+  `make prove-mutant-30`, which CI runs, proves that the lane's ports and SRAM pins do
+  not see it. The two other
   survivors of release 1.0 are caught by the test_control and registers runs.
 - The same inputs at the same thread count gave a partition that differs from
   route-9's after detailed routing. The cause is found and removed in release 1.0.1:
