@@ -179,9 +179,11 @@ cause. A full global route after each round's edits in place of the incremental 
 which destroys no wire, would leave only the changed nets to the detailed router. That
 has not been tried.
 
-Route-15's ``make signoff`` then ran the project's checks on it. Both timed scan shifts,
-the boundary comparison, the pin, chain and routed-design checks and the partition's
-sign-off passed. Flat timing failed on func hold at FF::
+Route-15's ``make signoff`` then ran the project's checks on it and ended with 12 of 14
+steps passed (``signoff: 12 passed, 2 failed``): the top's sign-off run failed on record
+alone, as above, and flat timing failed. Both timed scan shifts, the phase arrivals, the
+routed IR drop, the boundary comparison, the pin, chain and routed-design checks and the
+partition's sign-off passed. Flat timing failed on func hold at FF::
 
    PASS flat func slow: setup 17.7 ps, hold 26.4 ps
    FAIL flat func fast: hold -2.7 ps

@@ -634,7 +634,7 @@ that the run did not reach the stage that gives the figure.
      - `the top's fix stage <2026-12-24-top-fix-rounds.rst>`__
    * - route-15
      - fqa_top
-     - ``make signoff`` in the project folder (flow of commit 54dde6c) from route-14's eco database: fix with its hold round, final, GDS, views and the project's checks
+     - ``make signoff`` in the project folder (flow of commit 54dde6c) from route-14's eco database: fix with its hold round, final, GDS, views and the project's checks; 12 of 14 steps passed (signoff-top on record alone, flat-timing on func hold at FF, -2.7 ps)
      - +9.0 (final stage)
      - 0
      - +8.2 at FF (final_fast)
