@@ -672,3 +672,23 @@ that the run did not reach the stage that gives the figure.
      - 0
      - 4,310.4
      - `the top's fix stage <2026-12-24-top-fix-rounds.rst>`__
+   * - signoff-28
+     - fqa_top
+     - ``signoff run --release`` on route-15 from the project folder, SIGNOFF FAIL, 29 passed (lock included); only record failed, against route-12's figures
+     - +9.1
+     - 0
+     - +8.2 func and +5.7 shift at FF
+     - 0
+     - 0
+     - 4,310.4
+     - `the top's fix stage <2026-12-24-top-fix-rounds.rst>`__
+   * - signoff-29
+     - fqa_top
+     - whole sign-off run on route-15 with ``--record``, which wrote route-15's figures to runs/signoff.csv; SIGNOFF PASS, 29 passed
+     - +9.1
+     - 0
+     - +8.2 func and +5.7 shift at FF
+     - 0
+     - 0
+     - 4,310.4
+     - `the top's fix stage <2026-12-24-top-fix-rounds.rst>`__

@@ -41,7 +41,10 @@ The top's last repair stage now routes only the nets that its repairs change
 the project folder, flow of commit 54dde6c, on route-13's routed top) passed every
 stage check: setup +9.0 ps at SS and hold +8.2 ps at FF. Its sign-off run (signoff-27)
 passed 29 checks and failed only record, which compares with the figures recorded for
-route-12 (wire length 263,457 um against 269,320 um). Route-15's own checks
+route-12 (wire length 263,457 um against 269,320 um). `signoff run --record` on route-15
+(signoff-29) then gave SIGNOFF PASS with 29 checks passed and wrote route-15's figures to
+runs/signoff.csv, and the `--release` run beside it (signoff-28), started before that,
+failed on record alone. Route-15's own checks
 passed except flat timing, whose func hold at FF is -2.7 ps on desc_valid[6] into
 u_pair3, a hold that the fix stage's repair leaves because the delay would take setup
 under its 15 ps margin. The top is not yet signed off for release 1.0.1, because of that
@@ -139,7 +142,7 @@ failing test, and is recorded in `runs/`.
 
 Every item that a check misses stands in `signoff/pending` with its figure and cause,
 the command's checks as `LEVEL:check` and the project's own checks by name: now the
-top's flat func hold at FF and the top's record of route-15. Left open, without a
+top's flat func hold at FF. Left open, without a
 failing check:
 
 - Release 1.0 is not rebuilt by its own commit (route-12b above). The flow of release
