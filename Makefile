@@ -238,7 +238,7 @@ build/macros/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_li
 
 # continuous integration
 # Each step prints its verdict; the last line counts the steps that passed and failed.
-CI_STEPS := ci-function check-fourstate prove-mutant-30 ci-flow check-cases ci-early-pair ci-early-top
+CI_STEPS := ci-function check-fourstate prove-mutant-30 check-stage-gates ci-flow check-cases ci-early-pair ci-early-top
 
 ci:
 	@passed=0; failed=0; \
@@ -248,6 +248,20 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the flow's stage checks on good and bad figures and router reports; the run that reads
+# the report with two shorts as the clean one must fail
+check-stage-gates:
+	@rm -rf build/stage_gates build/stage_gates_bad
+	LEVEL=fqa_lane_pair BUILD_DIR=build/stage_gates openroad -no_init -no_splash -exit \
+		scripts/check_stage_gates.tcl > build/stage_gates.log 2>&1 || { cat build/stage_gates.log; exit 1; }
+	@grep -h "as expected\|stage gates:" build/stage_gates.log
+	@if STAGE_GATES_BAD=1 LEVEL=fqa_lane_pair BUILD_DIR=build/stage_gates_bad openroad -no_init -no_splash -exit \
+		scripts/check_stage_gates.tcl > build/stage_gates_bad.log 2>&1; then \
+		echo "stage gates: passed with two shorts read as a clean report"; exit 1; \
+	else \
+		echo "stage gates: fails as it must with two shorts read as a clean report: $$(grep -h 'NOT AS EXPECTED' build/stage_gates_bad.log | head -1)"; \
+	fi
 
 # four-state simulation: no control output unknown after reset, and the broken
 # synchronizer in tests/cases must make it fail
