@@ -20,6 +20,9 @@ set fix_input_hold_offset 20
 # the new buffers are timed on estimated wires until they are routed
 set fix_hold_margin 8
 set fix_setup_margin 15
+# an input buffer resized for hold (input_hold below) keeps setup at SS 2 ps over the
+# final stage's target (6 ps)
+set fix_input_hold_setup_margin 8
 # 5 ps under sign-off's 60 ps at TT
 set fix_clock_slew 55
 
@@ -195,11 +198,22 @@ proc snapshot {} {
   return [list $placed $pins]
 }
 
-# Legalises and routes a round of edits since the snapshot and since
-# global_route -start_incremental. The cells that were there before stay where they are,
-# and only the nets with new pins and those of new, moved or resized cells lose their
-# wires. Every other net keeps its wires, since routing every net again after route-13's
-# repairs left setup at -0.5 ps and hold at FF at -1.2 ps.
+# Legalises and routes a round of edits since the snapshot. The cells that were there
+# before stay where they are, and only the nets with new pins and those of new, moved or
+# resized cells lose their wires. Every other net keeps its wires, since routing every net
+# again after route-13's repairs left setup at -0.5 ps and hold at FF at -1.2 ps.
+# The repairs also take the wires of some nets whose pins they leave as they were: in
+# the hold round of route-16 and route-16b, on equal databases, the hold repair left 22
+# and 6 such nets at input buffers of u_pair3's descriptor pins without wires. Those nets
+# lay on the worst paths of the endpoints that the repairs set out to mend, so every net
+# on those paths (repair_paths, taken before each repair) is routed again with the
+# changed nets, whatever the repair did, and a net that lost its wires elsewhere stops
+# the stage.
+# The guides come from a full global route, which writes guides for every net and
+# destroys no wire. An incremental global route (-start_incremental/-end_incremental)
+# destroyed and rerouted the wires of more nets than were changed, and not the same
+# nets from build to build: in route-15 and route-15b, on equal eco databases, the hold
+# round routed 157 and 143 nets and the final routes of 23 nets differed.
 proc route_changes {before round} {
   global build
   set block [ord::get_db_block]
@@ -244,10 +258,20 @@ proc route_changes {before round} {
   }
   puts "figure fix_${round}_cells_added $added"
   puts "figure fix_${round}_nets_changed [dict size $changed]"
-  global_route -end_incremental -congestion_report_file $build/reports/fix_${round}_congestion.rpt
+  global repair_paths
+  set on_paths 0
+  foreach name $repair_paths {
+    if {![dict exists $changed $name] && [$block findNet $name] ne "NULL"} {
+      dict set changed $name 1
+      incr on_paths
+    }
+  }
+  set repair_paths {}
+  puts "figure fix_${round}_nets_on_repair_paths $on_paths"
   if {[dict size $changed] == 0} {
     return
   }
+  global_route -congestion_report_file $build/reports/fix_${round}_congestion.rpt
 
   foreach name [dict keys $changed] {
     set net [$block findNet $name]
@@ -255,27 +279,71 @@ proc route_changes {before round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unrouted
+  set unrouted [unrouted_nets]
+  puts "figure fix_${round}_nets_routed [llength $unrouted]"
+  set lost {}
+  foreach name $unrouted {
+    if {![dict exists $changed $name]} {
+      lappend lost $name
     }
   }
-  puts "figure fix_${round}_nets_routed $unrouted"
+  puts "figure fix_${round}_nets_unchanged_without_wires [llength $lost] [lrange $lost 0 19]"
+  stage_check "nets that lost their wires off the repaired paths in the $round round" [llength $lost] <= 0
   detailed_route -output_drc $build/reports/fix_${round}_drc.rpt -verbose 1
   set violations [router_violations $build/reports/fix_${round}_drc.rpt]
   puts "figure fix_${round}_drc_violations $violations"
   stage_check "router violations after the $round round" $violations <= 0
+  set open [unrouted_nets]
+  puts "figure fix_${round}_nets_without_wires_after [llength $open] [lrange $open 0 19]"
+  stage_check "nets without wires after the $round round" [llength $open] <= 0
+  # FIX_DEFS=1 writes each round's routed DEF, to compare two builds round by round
+  if {[info exists ::env(FIX_DEFS)]} {
+    write_def $build/reports/fix_${round}.def
+  }
+}
+# the nets on the worst path to each endpoint under margin, for setup (max) or hold
+# (min), added to repair_paths
+set repair_paths {}
+proc note_repair_paths {path_delay margin} {
+  global repair_paths
+  set block [ord::get_db_block]
+  set names {}
+  foreach name $repair_paths {
+    dict set names $name 1
+  }
+  set ends [find_timing_paths -path_delay $path_delay -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set term [sta::sta_to_db_pin $pin]
+      if {$term eq "NULL"} {
+        set term [$block findBTerm [get_full_name $pin]]
+      }
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        dict set names [$net getName] 1
+      }
+    }
+  }
+  set repair_paths [lsort [dict keys $names]]
+  puts "figure fix_repair_paths_${path_delay} [llength $ends] endpoints, [llength $repair_paths] nets"
+}
+# the nets with two or more pins and no wires
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  return [lsort $names]
 }
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# the global router records the nets that each round changes, for the detailed router
-global_route
 set before [snapshot]
-global_route -start_incremental
 
 # clock leaves
 # a leaf with a register clock pin over fix_clock_slew ps at TT is split at the widest gap
@@ -385,7 +453,6 @@ if {$split_count > 0} {
   extract $build/reports/fix_clock.odb $spef
   file delete $build/reports/fix_clock.odb
   set before [snapshot]
-  global_route -start_incremental
 }
 
 # parasitics for the repairs
@@ -432,8 +499,10 @@ foreach inst $held {
 # 6.1 ps in a second build of release 1.0 (3.2 to -2.9 ps). Hold is repaired to
 # fix_hold_margin against the repair constraints above.
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $fix_setup_margin} {
+  note_repair_paths max $fix_setup_margin
   repair_timing -setup -setup_margin $fix_setup_margin -repair_tns 100
 }
+note_repair_paths min $fix_hold_margin
 repair_timing -hold -setup_margin $fix_setup_margin -hold_margin $fix_hold_margin
 
 # input buffers
@@ -486,6 +555,62 @@ foreach inst $input_buffers {
   }
 }
 puts "figure fix_input_buffers_resized $resized"
+
+# input hold
+# a hold buffer delays an input by at least its own delay, which at SS can cost more
+# setup than the input has: the hold repair left u_pair3/desc_valid[0] at -6.6 ps
+# against its stricter constraint in route-15, and again in a second pass with setup
+# kept at only 8 ps and hold at 0 (RSZ-0066, on route-15's eco database), and flat
+# timing read func hold at FF at -2.7 ps there. An input buffer that still drives a
+# hold miss takes the buffer of any size and threshold flavour that meets hold with the
+# most setup, setup kept at fix_input_hold_setup_margin, or else the one with the most
+# hold. On route-16's fix database it took input4428 from BUFx6f to BUFx24 (SLVT), hold
+# -7.2 to -0.7 ps at FF against the stricter constraint, setup +10.5 ps at SS.
+proc input_hold {} {
+  global fix_input_hold_setup_margin
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach end [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set port [$block findBTerm [get_full_name [get_property $end startpoint]]]
+    if {$port eq "NULL" || [$port getIoType] ne "INPUT"} continue
+    foreach it [[$port getNet] getITerms] {
+      set inst [$it getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && [lsearch -exact $buffers $inst] < 0} {
+        lappend buffers $inst
+      }
+    }
+  }
+  set masters [lsort -unique [lmap cell [get_lib_cells */BUFx*_ASAP7_75t_*] {get_name $cell}]]
+  set resized 0
+  foreach inst $buffers {
+    set name [$inst getName]
+    set original [[$inst getMaster] getName]
+    set original_hold [through_slack $inst min fast]
+    set best $original
+    set best_key [list 0 $original_hold]
+    foreach master $masters {
+      if {[string match *xp* $master] || [string match *x1p* $master]} continue
+      replace_cell $name $master
+      set setup [through_slack $inst max slow]
+      set hold [through_slack $inst min fast]
+      if {$setup < $fix_input_hold_setup_margin} continue
+      # hold met ranks first, then setup; otherwise hold
+      set key [expr {$hold >= 0 ? [list 1 $setup] : [list 0 $hold]}]
+      if {[lindex $key 0] > [lindex $best_key 0]
+          || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] > [lindex $best_key 1])} {
+        set best $master
+        set best_key $key
+      }
+    }
+    replace_cell $name $best
+    puts "fix: input hold at $name: $original to $best, hold [format %.1f $original_hold] to [format %.1f [through_slack $inst min fast]] ps at FF, setup [format %.1f [through_slack $inst max slow]] ps at SS"
+    if {$best ne $original} {
+      incr resized
+    }
+  }
+  puts "figure fix_input_hold_buffers_resized $resized"
+}
+input_hold
 route_changes $before repair
 
 # hold on the routed repairs
@@ -503,8 +628,9 @@ foreach corner $corners {
 file delete $build/reports/fix_repair.spef
 report_figures routed
 set before [snapshot]
-global_route -start_incremental
+note_repair_paths min $fix_hold_margin
 repair_timing -hold -setup_margin $fix_setup_margin -hold_margin $fix_hold_margin
+input_hold
 route_changes $before hold
 check_antennas -report_file $build/reports/fix_antennas.txt
 
