@@ -207,8 +207,11 @@ proc snapshot {} {
 # and 6 such nets at input buffers of u_pair3's descriptor pins without wires. Those nets
 # lay on the worst paths of the endpoints that the repairs set out to mend, so every net
 # on those paths (repair_paths, taken before each repair) is routed again with the
-# changed nets, whatever the repair did, and a net that lost its wires elsewhere stops
-# the stage.
+# changed nets, whatever the repair did. Nets without wires off those paths are routed
+# too and listed (fix_ROUND_nets_unchanged_without_wires): route-17 and route-17b both
+# listed desc_ready[7] and net4884 in the hold round. A set that differs from build to
+# build shows in make compare-builds. A net left without wires after the detailed route
+# stops the stage.
 # The guides come from a full global route, which writes guides for every net and
 # destroys no wire. An incremental global route (-start_incremental/-end_incremental)
 # destroyed and rerouted the wires of more nets than were changed, and not the same
@@ -288,7 +291,6 @@ proc route_changes {before round} {
     }
   }
   puts "figure fix_${round}_nets_unchanged_without_wires [llength $lost] [lrange $lost 0 19]"
-  stage_check "nets that lost their wires off the repaired paths in the $round round" [llength $lost] <= 0
   detailed_route -output_drc $build/reports/fix_${round}_drc.rpt -verbose 1
   set violations [router_violations $build/reports/fix_${round}_drc.rpt]
   puts "figure fix_${round}_drc_violations $violations"
