@@ -692,3 +692,73 @@ that the run did not reach the stage that gives the figure.
      - 0
      - 4,310.4
      - `the top's fix stage <2026-12-24-top-fix-rounds.rst>`__
+   * - route-16
+     - fqa_top
+     - the top's fix stage with a full global route in each round (flow of 6624370 and the change, not committed) on route-14's eco database in the project's build folder; final and final_fast passed
+     - +9.9 (final stage)
+     - 0
+     - +8.4 at FF (final_fast)
+     - not read
+     - 0 (router)
+     - not read
+     - `the same routes in every build <2026-12-25-top-fix-repeat.rst>`__
+   * - route-16b
+     - fqa_top
+     - the same in the second build's folder; equal figures, but the hold round routed 44 nets against route-16's 60, and the final DEFs differ in the routes of 33 of 33,276 nets
+     - not read
+     - 0
+     - not read
+     - not read
+     - 0 (router)
+     - not read
+     - `the same routes in every build <2026-12-25-top-fix-repeat.rst>`__
+   * - route-16x, route-16y
+     - fqa_top
+     - two trials of the same stage with each round's DEF written (``FIX_DEFS=1``) and the nets without wires listed; equal DEFs after every round, 22 nets without wires and unchanged pins in the hold round of both
+     - not read
+     - 0
+     - -7.6 at FF against the repair constraints (fix stage)
+     - not read
+     - 0 (router)
+     - not read
+     - `the same routes in every build <2026-12-25-top-fix-repeat.rst>`__
+   * - route-17, route-17b
+     - fqa_top
+     - commit 09b4929 (``make signoff`` in the project folder, and the second build's folder): byte-equal fix databases (532fa447), both stopped at the end of the fix stage on two nets without wires off the repaired paths
+     - +10.7 (fix stage)
+     - 0
+     - -1.0 at FF against the repair constraints (fix stage)
+     - not read
+     - 0 (router)
+     - not read
+     - `the same routes in every build <2026-12-25-top-fix-repeat.rst>`__
+   * - route-18
+     - fqa_top
+     - commit 844ac60: ``make signoff`` in the project folder (fix stage on route-14's eco database, then final, GDS, views and the project's checks); its hold round's repair took 22 unchanged nets' wires
+     - +9.9 (final stage)
+     - 0
+     - +8.4 at FF (final_fast)
+     - not read
+     - 0 (router)
+     - not read
+     - `the same routes in every build <2026-12-25-top-fix-repeat.rst>`__
+   * - route-18b
+     - fqa_top
+     - the same fix stage in the second build's folder, DEFs equal to route-18's after the clock and repair rounds; its hold repair took 2 unchanged nets' wires, and it was stopped in the hold round
+     - +10.7 (fix stage, repair round)
+     - 0
+     - -1.0 at FF against the repair constraints (fix stage)
+     - not read
+     - 0 (router)
+     - not read
+     - `the same routes in every build <2026-12-25-top-fix-repeat.rst>`__
+   * - route-19x
+     - fqa_top
+     - trial of the fix stage with every wire taken off its net during each round's edits (not committed): the hold repair found 273 endpoints and inserted 324 buffers against route-17's 258 and 109; stopped in the repair round
+     - not reached
+     - not read
+     - not reached
+     - not read
+     - not reached
+     - not read
+     - `the same routes in every build <2026-12-25-top-fix-repeat.rst>`__
