@@ -5,7 +5,7 @@ Garganey-FQA design review
 The plan was reviewed before design work by reviewers who had only the requirements
 and the plan, and who worked concrete cases through it. Rows R1 to R12 are the faults
 found then. Rows S1 to S6 are a second set of cases worked through the corrected
-plan, and row S7 was found while the lane was checked against it. Rows C1 to C16 were
+plan, and row S7 was found while the lane was checked against it. Rows C1 to C17 were
 found by reading the routed levels and their runs against the specification. Every fix is in the
 specification, and no requirement was eased. "open" marks a covering test or run that
 does not exist yet.
@@ -350,8 +350,22 @@ does not exist yet.
      - The stage works in rounds: split clock leaves, then the repairs on their
        extraction with only the changed nets estimated, then hold again on the routed
        repairs. Each round routes only the nets that it changed.
-     - route-13-fix-1, route-13-fix-2, route-14 (open until a build passes the final
-       stages)
+     - route-13-fix-1, route-13-fix-2, route-14, route-15 (final stages passed);
+       route-18 (make signoff)
+   * - C17
+     - The top's fix stage does not repeat. On equal databases its incremental global
+       route rerouted a different set of nets in two builds, and its hold repair
+       destroys the wires of unchanged nets at u_pair3's port buffers, a set that
+       differs from run to run (2, 2, 22 and 2 nets in route-17, route-17b, route-18
+       and route-18b). The hold repair also stopped 6.6 ps short at
+       u_pair3/desc_valid[0], where flat timing failed func hold at FF by 2.7 ps.
+     - high
+     - Each round runs a full global route, which destroys no wire, and routes every
+       net left without wires. Input buffers that still drive a hold miss take the
+       buffer size and threshold flavour that meets hold with the most setup. The
+       hold round's varying set of nets is not yet covered (open).
+     - route-16x/16y and route-17/17b (equal DEFs after every round); route-18 (flat
+       func hold at FF +4.1 ps); open for the hold round
 
 The same review corrected the S3 loop budget to about 950 ps of logic after OCV and
 uncertainty, and moved the partition's clk and rst_n pins to its south edge, where the

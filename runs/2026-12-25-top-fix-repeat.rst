@@ -206,3 +206,73 @@ and the setup repair's worst slack before it read 6.775 ps against 6.776. With t
 off their nets, the parasitics that the repairs time with are no longer only the
 extraction's and the estimates of the changed nets; which nets were estimated again
 was not found. The trial was stopped in its repair round and the change was not taken.
+
+Route-18's make signoff
+=======================
+
+Every step passed (``signoff: 14 passed, 0 failed``)::
+
+   scan-shift-timed-top-ss: passed 46 min
+   scan-shift-timed-top-ff: passed 49 min
+   views-top: passed 66 min
+   signoff-pair: passed 12 min
+   signoff-top: passed 28 min
+   scan-shift-timed-pair: passed 18 min
+   scan-shift: passed 4 min
+   flat-timing: passed 16 min
+   boundary-timing: passed 15 min
+   phase-arrivals: passed 13 min
+   check-routed: passed 0 min
+   ir-routed: passed 6 min
+   check-pins: passed 0 min
+   scan-chain-table: passed 0 min
+
+.. list-table:: the top before and after (ps)
+   :header-rows: 1
+
+   * - figure
+     - route-15 (commit 54dde6c)
+     - route-18 (commit 844ac60)
+   * - fix stage: repair-round cells added, nets routed
+     - 366, 1,236 (732 changed)
+     - 359, 983 (720 changed, 263 on repaired paths)
+   * - fix stage: hold against the repair constraints at FF, routed
+     - -7.3
+     - -1.0
+   * - final setup at SS / final_fast hold at FF
+     - +9.0 / +8.2
+     - +9.9 / +8.4
+   * - sign-off setup at SS (func)
+     - +9.1 (signoff-27)
+     - +10.0 (signoff-31)
+   * - sign-off hold at FF, func / shift
+     - +8.2 / +5.7
+     - +8.4 / +5.9
+   * - flat timing func hold at FF
+     - -2.7 (FAIL)
+     - +4.1
+   * - flat timing func setup at SS
+     - +17.7
+     - +17.7
+   * - sign-off result
+     - FAIL on record alone (against route-12's figures)
+     - SIGNOFF PASS, 30 passed
+   * - cell area (um2), wire length (um)
+     - 4,310.4, 263,457
+     - 4,310.4, 263,605
+
+The partition (route-13's databases) passed again: signoff-30, SIGNOFF PASS, 29 passed,
+setup +12.4 ps at SS, hold +9.4 ps at FF. The block's combined IR drop reads 2.033% (VDD)
+and 2.004% (VSS) against 3%.
+
+Not done
+========
+
+- The hold round of the top's fix stage does not repeat, so two builds of one commit do
+  not yet give equal databases after every stage, and release 1.0.1 is not made.
+  Neither rule tried here covers the nets whose wires the hold repair destroys. Routing
+  again every net of the port buffers that the hold repair may touch (all of them lay
+  at such buffers in every run) has not been tried.
+- ``signoff run --release`` and ``--record`` were not run on route-18.
+- Route-18's top shares its stages up to eco with route-14 and route-13; no clean clone
+  of the newest commit was built from an empty folder in this record.

@@ -734,7 +734,7 @@ that the run did not reach the stage that gives the figure.
      - `the same routes in every build <2026-12-25-top-fix-repeat.rst>`__
    * - route-18
      - fqa_top
-     - commit 844ac60: ``make signoff`` in the project folder (fix stage on route-14's eco database, then final, GDS, views and the project's checks); its hold round's repair took 22 unchanged nets' wires
+     - commit 844ac60: ``make signoff`` in the project folder (fix stage on route-14's eco database, then final, GDS, views and the project's checks), 14 of 14 steps passed; its hold round's repair took 22 unchanged nets' wires
      - +9.9 (final stage)
      - 0
      - +8.4 at FF (final_fast)
@@ -761,4 +761,24 @@ that the run did not reach the stage that gives the figure.
      - not read
      - not reached
      - not read
+     - `the same routes in every build <2026-12-25-top-fix-repeat.rst>`__
+   * - signoff-30
+     - fqa_lane_pair
+     - whole sign-off run on route-13's partition within route-18's make signoff, SIGNOFF PASS, 29 passed
+     - +12.4
+     - 0
+     - +9.4 at FF
+     - 0
+     - 0
+     - 3,401.4
+     - `the same routes in every build <2026-12-25-top-fix-repeat.rst>`__
+   * - signoff-31
+     - fqa_top
+     - whole sign-off run on route-18 within its make signoff, SIGNOFF PASS, 30 passed (record against route-15's figures included)
+     - +10.0
+     - 0
+     - +8.4 func and +5.9 shift at FF
+     - 0
+     - 0
+     - 4,310.4
      - `the same routes in every build <2026-12-25-top-fix-repeat.rst>`__

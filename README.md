@@ -36,21 +36,22 @@ the partition is signed off on it (signoff-23; `signoff run --release` signoff-2
 passed). Their top was the same up to its post-route stage, which stopped the build on
 73 slew violations.
 
-The top's last repair stage now routes only the nets that its repairs change
-([record](runs/2026-12-24-top-fix-rounds.rst)). With it, route-15 (`make signoff` in
-the project folder, flow of commit 54dde6c, on route-13's routed top) passed every
-stage check: setup +9.0 ps at SS and hold +8.2 ps at FF. Its sign-off run (signoff-27)
-passed 29 checks and failed only record, which compares with the figures recorded for
-route-12 (wire length 263,457 um against 269,320 um). `signoff run --record` on route-15
-(signoff-29) then gave SIGNOFF PASS with 29 checks passed and wrote route-15's figures to
-runs/signoff.csv, and the `--release` run beside it (signoff-28), started before that,
-failed on record alone. Route-15's own checks
-passed except flat timing, whose func hold at FF is -2.7 ps on desc_valid[6] into
-u_pair3, a hold that the fix stage's repair leaves because the delay would take setup
-under its 15 ps margin. The top is not yet signed off for release 1.0.1, because of that
-miss and because a second build of the same stages (route-15b)
-gives the same figures but differs in the routes of 23 of 33,281 nets, so the top does
-not yet repeat. The figures in the table below are still release 1.0's.
+The top's last repair stage now routes only the nets that its repairs change, after a
+full global route in each round, and resizes the input buffers that still drive a hold
+miss ([record](runs/2026-12-24-top-fix-rounds.rst),
+[record](runs/2026-12-25-top-fix-repeat.rst)). Route-18 (`make signoff` in the project
+folder, commit 844ac60, on route-14's eco database of the top) passed every stage check
+(setup +9.9 ps at SS, hold +8.4 ps at FF) and SIGNOFF PASS at both levels: signoff-30
+(partition, 29 passed) and signoff-31 (top, 30 passed; setup +10.0 ps at SS, func hold
++8.4 ps and shift hold +5.9 ps at FF). Every one of `make signoff`'s 14 steps passed, flat timing
+included (func hold at FF +4.1 ps, where route-15 read -2.7 ps). The top is still not released
+as 1.0.1, because its fix stage does not repeat: two builds on equal databases give
+equal DEFs after its clock and repair rounds, and byte-equal databases when their hold
+repairs behave alike (route-17 and route-17b), but the hold repair destroys the wires of
+a set of unchanged nets that differs from run to run (2, 2, 22 and 2 nets in route-17,
+route-17b, route-18 and route-18b, all at buffers of u_pair3's ports), and the hold
+round's routes then differ. `signoff run --release` and `--record` were not run on
+route-18. The figures in the table below are still release 1.0's.
 
 The RTL is frozen at commit 23f2f41 (see below). Unless a row names another run, the
 figures below come from the `make signoff` run of commit 8e5e7d9 (the partition's and
@@ -85,7 +86,7 @@ and the testbench figures from commit 195ac95.
 | level | outline | SRAMs | picture |
 |---|---|---|---|
 | fqa_lane_pair | 116.64 x 99.90 um | 8 fakeregfile_128x64, 2 fakeregfile_64x64 | [routed](runs/pictures/fqa_lane_pair_routed.png) (route-13), [placed](runs/pictures/fqa_lane_pair_placed.png) (route-2) |
-| fqa_top | 584.064 x 115.56 um | 8 fakeregfile_64x64, 4 fqa_lane_pair | [routed](runs/pictures/fqa_top_routed.png) (route-15), [pins](runs/pictures/fqa_top_pins.png) (route-12), [placed](runs/pictures/fqa_top_placed.png) (route-4, 601.344 um wide) |
+| fqa_top | 584.064 x 115.56 um | 8 fakeregfile_64x64, 4 fqa_lane_pair | [routed](runs/pictures/fqa_top_routed.png) (route-18), [pins](runs/pictures/fqa_top_pins.png) (route-12), [placed](runs/pictures/fqa_top_placed.png) (route-4, 601.344 um wide) |
 
 ## Building and testing
 
@@ -141,18 +142,18 @@ failing test, and is recorded in `runs/`.
 ## Open items
 
 Every item that a check misses stands in `signoff/pending` with its figure and cause,
-the command's checks as `LEVEL:check` and the project's own checks by name: now the
-top's flat func hold at FF. Left open, without a
+the command's checks as `LEVEL:check` and the project's own checks by name: none on
+route-18, whose flat func hold at FF passes at +4.1 ps. Left open, without a
 failing check:
 
 - Release 1.0 is not rebuilt by its own commit (route-12b above). The flow of release
-  1.0.1 repeats itself through the top's eco stage. Its fix stage now routes only what
-  its repairs change and passes every stage check (route-15), but a second build of it
-  (route-15b) differs in the routes of 23 nets, because the incremental global route
-  destroys and routes again a set of nets that is not the same from build to build.
-  Both builds give the same figures. A full global route after each round's edits,
-  which destroys no wire, has not been tried.
-- Sign-off reads the top's shift hold at FF at +5.7 ps on route-15 (signoff-27), under
+  1.0.1 repeats itself through the top's eco stage, and through the clock and repair
+  rounds of its fix stage. The fix stage's hold repair destroys the wires of unchanged
+  nets, a different set from run to run, so its hold round does not repeat (see above).
+  Rerouting the worst paths of the repaired endpoints did not cover those nets, and
+  taking every wire off its net during the repairs changed the repairs' timing (324
+  hold buffers against 109); neither is in the flow.
+- Sign-off reads the top's shift hold at FF at +5.9 ps on route-18 (signoff-31), under
   the 6 ps that the flow's targets set for func. The fix stage checks shift hold at SS
   only.
 - The top's two global-route databases of route-13 and route-13b differ in bytes,
