@@ -273,6 +273,8 @@ Not done
   Neither rule tried here covers the nets whose wires the hold repair destroys. Routing
   again every net of the port buffers that the hold repair may touch (all of them lay
   at such buffers in every run) has not been tried.
-- ``signoff run --release`` and ``--record`` were not run on route-18.
+- ``signoff run --release`` was not run on route-18's top. ``--record`` on it
+  (signoff-33) gave SIGNOFF PASS, 29 passed, and rewrote runs/signoff.csv, and
+  ``--release`` on the partition passed (signoff-32, 29 passed, lock included).
 - Route-18's top shares its stages up to eco with route-14 and route-13; no clean clone
   of the newest commit was built from an empty folder in this record.

@@ -782,3 +782,23 @@ that the run did not reach the stage that gives the figure.
      - 0
      - 4,310.4
      - `the same routes in every build <2026-12-25-top-fix-repeat.rst>`__
+   * - signoff-32
+     - fqa_lane_pair
+     - ``signoff run --release`` on route-13's partition from the project folder at commit 75b8971, SIGNOFF PASS, 29 passed (lock included)
+     - +12.4
+     - 0
+     - +9.4 at FF
+     - 0
+     - 0
+     - 3,401.4
+     - `the same routes in every build <2026-12-25-top-fix-repeat.rst>`__
+   * - signoff-33
+     - fqa_top
+     - whole sign-off run on route-18 with ``--record`` at commit 75b8971, which wrote route-18's figures to runs/signoff.csv; SIGNOFF PASS, 29 passed
+     - +10.0
+     - 0
+     - +8.4 func and +5.9 shift at FF
+     - 0
+     - 0
+     - 4,310.4
+     - `the same routes in every build <2026-12-25-top-fix-repeat.rst>`__

@@ -50,8 +50,11 @@ equal DEFs after its clock and repair rounds, and byte-equal databases when thei
 repairs behave alike (route-17 and route-17b), but the hold repair destroys the wires of
 a set of unchanged nets that differs from run to run (2, 2, 22 and 2 nets in route-17,
 route-17b, route-18 and route-18b, all at buffers of u_pair3's ports), and the hold
-round's routes then differ. `signoff run --release` and `--record` were not run on
-route-18. The figures in the table below are still release 1.0's.
+round's routes then differ. `signoff run --record` on route-18's top (signoff-33) gave
+SIGNOFF PASS with 29 checks passed and wrote its figures to runs/signoff.csv, and
+`signoff run --release` passed on the partition (signoff-32, 29 passed, lock included).
+The top's `--release` was not run. The figures in the table below are still release
+1.0's.
 
 The RTL is frozen at commit 23f2f41 (see below). Unless a row names another run, the
 figures below come from the `make signoff` run of commit 8e5e7d9 (the partition's and
