@@ -10,6 +10,7 @@
   "rtl/fqa_clock_mux.sv",
   "rtl/fqa_clock_inv.sv",
   "rtl/fqa_sync.sv",
+  "rtl/fqa_reset_sync.sv",
   "rtl/fqa_delay_line.sv",
   "rtl/fqa_clock_control.sv",
   "rtl/fqa_broadcast_channel.sv",

@@ -7,10 +7,9 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # mode
-# test mode, with the SRAMs idle and the clock gates open
+# test mode, with the SRAMs idle and the clock gates open. scan_en is left free, so that
+# it is timed as a scan port into every SE pin
 set_case_analysis 1 [get_ports test_mode]
-# shift mode, with every scan flop taking SI
-set_case_analysis 1 [get_ports scan_en]
 
 # variation
 set_timing_derate -early 0.95 -cell_delay
@@ -35,6 +34,10 @@ set_input_delay {*}$scan_outside -max 4000 [get_ports scan_in*]
 set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan_outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
+
+# scan enable, against this partition's own phase like the chains
+set_input_delay {*}$scan_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$scan_outside -min 0 [get_ports scan_en]
 
 # functional ports, which only toggle as a side effect of shifting
 set_input_delay {*}$scan_outside -max 4000 [get_ports {desc_valid* desc_data* bcast_* rst_n}]

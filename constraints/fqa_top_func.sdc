@@ -97,18 +97,22 @@ set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
 set_false_path -setup -to [get_ports scan_out*]
 
 # capture mask
-# the mask register on aclk feeds the capture gates' enables, which scan_clk samples
-# asynchronously. It only changes while scan_clk is idle, and the bound keeps the path
-# within one aclk period.
-set_max_delay 2352 -ignore_clock_latency -from [get_pins {u_regfile.capture_mask*/CLK}] \
+# the mask register is clocked by clk through the test control gate and feeds the
+# capture gates' enables on scan_clk. It is written only with test_mode at 0 and
+# scan_clk idle, so it is static wherever scan_clk samples it. The bound keeps the path
+# within one clk period of the write.
+set_max_delay 1176 -ignore_clock_latency -from [get_pins {u_regfile.capture_mask*/CLK}] \
   -to [get_pins {u_clock_control.g_phase*.u_capture_gate.u_cell/ENA}]
 set_false_path -hold -from [get_pins {u_regfile.capture_mask*/CLK}] \
   -to [get_pins {u_clock_control.g_phase*.u_capture_gate.u_cell/ENA}]
 
 # asynchronous resets, west
 # each reset enters a two-flop synchronizer on its own clock. The bound keeps the wire to
-# the first stage within one clk period, and hold is meaningless for an asynchronous input.
+# the registers within one clk period, and hold is meaningless for an asynchronous input.
+# axi_rst_n also clears its synchronizer at once and so gates the AXI readies and valids
+# on their way out. That path keeps the AXI outputs' budget, since the bound would take
+# their output delay from a single clk period.
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_input_delay {*}$aclk_outside 0 [get_ports axi_rst_n]
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -31,10 +31,9 @@ foreach launch {0 1 2 3} {
 }
 
 # mode
-# test mode, with the clock muxes on the scan phases
+# test mode, with the clock muxes on the scan phases. scan_en is left free, so that it
+# is timed as a scan port into every SE pin and capture gate
 set_case_analysis 1 [get_ports test_mode]
-# shift mode, timed with scan_en held high, so every scan flop takes SI
-set_case_analysis 1 [get_ports scan_en]
 
 # variation
 set_timing_derate -early 0.95 -cell_delay
@@ -85,6 +84,27 @@ foreach phase {0 1 2 3} {
   set_output_delay {*}$outside -min 0 [dict get $chain_outputs $phase]
 }
 
+# scan enable, west
+# scan_en reaches the scan flops and the capture gate of every phase. It gets the scan
+# ports' 4 ns against each phase, and the phase exceptions above keep each delay to its
+# own phase's registers. The capture gates are clocked by scan_clk ahead of the phase
+# clocks, so each gate is cut from the delays of the other three phases. The test
+# program changes scan_en only while scan_clk is held low for a period, which leaves
+# every phase at least that period between its edges around the change.
+foreach phase {0 1 2 3} {
+  set outside [dict get $phase_references $phase]
+  set_input_delay {*}$outside -max 4000 -add_delay [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
+}
+foreach gate {0 1 2 3} {
+  foreach phase {0 1 2 3} {
+    if {$gate != $phase} {
+      set_false_path -from [get_clocks scan_clk_p$phase] \
+        -to [get_pins "u_clock_control.g_phase\\\[$gate\\\].u_capture_gate.u_cell/ENA"]
+    }
+  }
+}
+
 # functional ports
 # with scan_en at 1 every scan flop takes SI, so no register samples a functional input
 # during shift, whatever the neighbouring blocks drive on it. Each input is therefore
@@ -131,8 +151,8 @@ set_output_delay {*}$p0_outside -min 0 $top_outputs
 
 # asynchronous resets, west
 # each reset enters a two-flop synchronizer on phase 0. The bound keeps the wire to the
-# first stage within a tenth of the scan period, and hold is meaningless for an
-# asynchronous input.
+# registers within a tenth of the scan period, and hold is meaningless for an
+# asynchronous input. The path from axi_rst_n to the AXI outputs keeps their budget.
 set_input_delay {*}$p0_outside 0 [get_ports {rst_n axi_rst_n}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -89,10 +89,12 @@ module fqa_clock_control
     .q   (rst_sync_n)
   );
 
-  fqa_sync u_arst_sync (
-    .clk (top_aclk),
-    .d   (axi_rst_n),
-    .q   (arst_sync_n)
+  // the AXI domain's reset is asserted with the pin, so that the slave's ready and
+  // valid outputs fall at once, and released through the synchronizer
+  fqa_reset_sync u_arst_sync (
+    .clk        (top_aclk),
+    .rst_n      (axi_rst_n),
+    .rst_sync_n (arst_sync_n)
   );
 
   assign rst = ~rst_sync_n;

@@ -89,6 +89,12 @@ module fqa_regfile
 
   logic               clk_up;
 
+  logic               read_address_ready;
+  logic               read_data_valid;
+  logic               write_address_ready;
+  logic               write_data_ready;
+  logic               write_response_valid;
+
   logic               read_decode;
   logic               read_request;
   logic [15:2]        read_address;
@@ -129,46 +135,54 @@ module fqa_regfile
   // aclk reset alone
   assign clk_up = ready && !rst;
 
+  // arst follows axi_rst_n down without waiting for aclk, so these outputs are low
+  // from the start of an AXI-domain reset until its synchronized release
+  assign s_axi_arready = read_address_ready && !arst;
+  assign s_axi_rvalid = read_data_valid && !arst;
+  assign s_axi_awready = write_address_ready && !arst;
+  assign s_axi_wready = write_data_ready && !arst;
+  assign s_axi_bvalid = write_response_valid && !arst;
+
   // read address channel
   assign read_target = decode(read_address);
   assign read_remote = read_target != TARGET_NONE && read_target != TARGET_INFO && read_target != TARGET_STATUS;
 
   always_ff @(posedge aclk) begin
     if (arst) begin
-      s_axi_arready <= 1'b0;
+      read_address_ready <= 1'b0;
       read_decode <= 1'b0;
       read_request <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      read_data_valid <= 1'b0;
       read_error <= 1'b0;
     end else begin
-      s_axi_arready <= clk_up && !read_busy && !read_ack && !read_decode && !read_request && !s_axi_rvalid
-                       && !(s_axi_arvalid && s_axi_arready);
+      read_address_ready <= clk_up && !read_busy && !read_ack && !read_decode && !read_request && !read_data_valid
+                            && !(s_axi_arvalid && read_address_ready);
 
-      if (s_axi_arvalid && s_axi_arready) begin
+      if (s_axi_arvalid && read_address_ready) begin
         read_decode <= 1'b1;
       end
 
       if (read_decode) begin
         read_decode <= 1'b0;
         read_request <= read_remote;
-        s_axi_rvalid <= !read_remote;
+        read_data_valid <= !read_remote;
         read_error <= read_target == TARGET_NONE || !clk_up;
       end
 
       if (read_request && (read_ack || !clk_up)) begin
         read_request <= 1'b0;
-        s_axi_rvalid <= 1'b1;
+        read_data_valid <= 1'b1;
         read_error <= !read_ack;
       end
 
-      if (s_axi_rvalid && s_axi_rready) begin
-        s_axi_rvalid <= 1'b0;
+      if (read_data_valid && s_axi_rready) begin
+        read_data_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge aclk) begin
-    if (s_axi_arvalid && s_axi_arready) begin
+    if (s_axi_arvalid && read_address_ready) begin
       read_address <= s_axi_araddr[15:2];
     end
 
@@ -194,39 +208,40 @@ module fqa_regfile
 
   always_ff @(posedge aclk) begin
     if (arst) begin
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
+      write_address_ready <= 1'b0;
+      write_data_ready <= 1'b0;
       address_held <= 1'b0;
       data_held <= 1'b0;
       write_request <= 1'b0;
-      s_axi_bvalid <= 1'b0;
+      write_response_valid <= 1'b0;
       write_error <= 1'b0;
     end else begin
-      s_axi_awready <= clk_up && !write_busy && !write_ack && !address_held && !(s_axi_awvalid && s_axi_awready);
-      s_axi_wready <= clk_up && !write_busy && !write_ack && !data_held && !(s_axi_wvalid && s_axi_wready);
+      write_address_ready <= clk_up && !write_busy && !write_ack && !address_held
+                             && !(s_axi_awvalid && write_address_ready);
+      write_data_ready <= clk_up && !write_busy && !write_ack && !data_held && !(s_axi_wvalid && write_data_ready);
 
-      if (s_axi_awvalid && s_axi_awready) begin
+      if (s_axi_awvalid && write_address_ready) begin
         address_held <= 1'b1;
       end
 
-      if (s_axi_wvalid && s_axi_wready) begin
+      if (s_axi_wvalid && write_data_ready) begin
         data_held <= 1'b1;
       end
 
-      if (address_held && data_held && !write_request && !s_axi_bvalid) begin
+      if (address_held && data_held && !write_request && !write_response_valid) begin
         write_request <= write_allowed;
-        s_axi_bvalid <= !write_allowed;
+        write_response_valid <= !write_allowed;
         write_error <= !write_allowed;
       end
 
       if (write_request && (write_ack || !clk_up)) begin
         write_request <= 1'b0;
-        s_axi_bvalid <= 1'b1;
+        write_response_valid <= 1'b1;
         write_error <= !write_ack;
       end
 
-      if (s_axi_bvalid && s_axi_bready) begin
-        s_axi_bvalid <= 1'b0;
+      if (write_response_valid && s_axi_bready) begin
+        write_response_valid <= 1'b0;
         address_held <= 1'b0;
         data_held <= 1'b0;
       end
@@ -234,11 +249,11 @@ module fqa_regfile
   end
 
   always_ff @(posedge aclk) begin
-    if (s_axi_awvalid && s_axi_awready) begin
+    if (s_axi_awvalid && write_address_ready) begin
       write_address <= s_axi_awaddr[15:2];
     end
 
-    if (s_axi_wvalid && s_axi_wready) begin
+    if (s_axi_wvalid && write_data_ready) begin
       write_data <= s_axi_wdata[15:0];
       write_strobe_full <= &s_axi_wstrb;
     end

@@ -252,8 +252,14 @@ proc clock_stopped {clock_pin} {
   }
   return 0
 }
+# scan_en is free in the shift constraints, and is held at 1 here for the structure alone
 set input_faults {}
 if {$mode eq "shift"} {
+  set first_scan_flop [lindex [get_cells -hierarchical -filter "ref_name =~ SDFH*"] 0]
+  set scan_en_free [expr {[sta::pin_sim_logic_value [get_pins -of_objects $first_scan_flop -filter "lib_pin_name == SE"]] eq "X"}]
+  if {$scan_en_free} {
+    set_case_analysis 1 [get_ports scan_en]
+  }
   set inputs [get_ports -filter "direction == input" {desc_valid* desc_data* drain_valid drain_queue* s_axi_*}]
   set ends 0
   set unread {}
@@ -282,6 +288,79 @@ if {$mode eq "shift"} {
   puts "figure flat_${mode}_${corner}_functional_inputs_unread [llength $unread] ([join $unread { }])"
   if {[llength $unread] == [llength $inputs]} {
     lappend input_faults "no functional input reaches a register"
+  }
+  if {$scan_en_free} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
+# scan enable in shift
+# each SE pin is timed against its phase and each capture gate's enable against scan_clk.
+# The spread is the latest arrival of one scan_en edge less the earliest, over the pins of
+# a phase, with the derates of both checks
+set scan_en_faults {}
+if {$mode eq "shift"} {
+  set scan_en_phase {}
+  foreach delay {max min} {
+    foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay $delay \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+      set pin [$path_end pin]
+      set clock [get_name [$path_end target_clk]]
+      if {[regexp {^scan_clk_p(\d)$} $clock -> phase]} {
+        set kind se
+      } elseif {[regexp {g_phase\[(\d)\]\.u_capture_gate} [get_full_name $pin] -> phase]} {
+        set kind gate
+      } else {
+        lappend scan_en_faults "[get_full_name $pin] on $clock"
+        continue
+      }
+      set slack [sta::time_sta_ui [$path_end slack]]
+      set arrival [sta::time_sta_ui [$path_end data_arrival_time]]
+      if {$delay eq "max"} {
+        set arrival [expr {$arrival - 4000}]
+      }
+      dict lappend scan_en_phase "$phase $kind $delay slack" $slack
+      dict lappend scan_en_phase "$phase $kind $delay arrival" $arrival
+      dict lappend scan_en_phase "$phase arrival" $arrival
+    }
+  }
+  foreach phase {0 1 2 3} {
+    foreach kind {se gate} {
+      foreach delay {max min} {
+        set key "$phase $kind $delay slack"
+        if {![dict exists $scan_en_phase $key]} {
+          lappend scan_en_faults "no $delay path from scan_en to a $kind pin of phase $phase"
+          continue
+        }
+        set name [expr {$delay eq "max" ? "setup" : "hold"}]
+        puts "figure flat_${mode}_${corner}_scan_en_p${phase}_${kind}_${name}_ps [format %.1f [tcl::mathfunc::min {*}[dict get $scan_en_phase $key]]]"
+        if {$kind eq "se"} {
+          puts "figure flat_${mode}_${corner}_scan_en_p${phase}_se_${name}_pins [llength [dict get $scan_en_phase $key]]"
+        }
+      }
+    }
+    if {[dict exists $scan_en_phase "$phase arrival"]} {
+      set arrivals [dict get $scan_en_phase "$phase arrival"]
+      set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+      puts "figure flat_${mode}_${corner}_scan_en_p${phase}_spread_ps [format %.1f $spread]"
+    }
+  }
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+  set untimed_se 0
+  foreach flop $scan_flops {
+    set pin [get_pins -of_objects $flop -filter "lib_pin_name == SE"]
+    set slack [get_property $pin slack_min]
+    if {$slack eq "INF" || $slack > 1e20} {
+      incr untimed_se
+    }
+  }
+  puts "figure flat_${mode}_${corner}_scan_enable_pins [llength $scan_flops]"
+  puts "figure flat_${mode}_${corner}_scan_enable_pins_untimed $untimed_se"
+  if {[llength $scan_flops] == 0} {
+    lappend scan_en_faults "no scan flop found"
+  }
+  if {$untimed_se > 0} {
+    lappend scan_en_faults "$untimed_se SE pins without a hold check"
   }
 }
 
@@ -328,6 +407,9 @@ if {[llength $scan_out_faults] > 0} {
 }
 if {[llength $input_faults] > 0} {
   lappend faults "[llength $input_faults] functional input endpoints sample in shift: [join [lrange $input_faults 0 4] {, }]"
+}
+if {[llength $scan_en_faults] > 0} {
+  lappend faults "scan_en: [join [lrange $scan_en_faults 0 4] {, }]"
 }
 if {[llength $untimed_si] > 0} {
   lappend faults "[llength $untimed_si] SI pins without a hold check: [join [lrange $untimed_si 0 4] {, }]"
