@@ -366,6 +366,32 @@ does not exist yet.
        hold round's varying set of nets is not yet covered (open).
      - route-16x/16y and route-17/17b (equal DEFs after every round); route-18 (flat
        func hold at FF +4.1 ps); open for the hold round
+   * - C18
+     - A read of INFO accepted at an aclk edge, axi_rst_n falling before its response
+       with the master in reset: s_axi_awready and s_axi_wready stayed 1 at the first
+       three aclk edges of the reset, and s_axi_rvalid 1 with the dropped read's data
+       where its response fell due then (20 samples in 16 resets). The AXI
+       synchronizer had no asynchronous assertion, so the slave cleared its outputs at
+       the third edge.
+     - high
+     - The AXI domain's synchronizer is cleared by axi_rst_n itself (fqa_reset_sync),
+       and the five outputs are gated with its output.
+     - testbench run axi_reset_outputs
+   * - C19
+     - scan_en was held by case analysis in every mode, so no mode timed it to the SE
+       pins or the capture gates, though it is the scan port that switches at test.
+     - medium
+     - Shift times scan_en with the scan ports' 4 ns against each phase. A 4 ns window
+       after one scan_clk edge cannot clear all four phases, so the test program
+       changes scan_en only in a period without a rising edge.
+     - sign-off shift mode at both levels; flat timing (scan_en figures per phase)
+   * - C20
+     - The capture-mask exception gave the mask register's clock as aclk and its bound
+       as one aclk period, where the register runs on clk through the test control
+       gate.
+     - low
+     - The reason names clk and the static mask, and the bound is one clk period.
+     - sign-off func timing report
 
 The same review corrected the S3 loop budget to about 950 ps of logic after OCV and
 uncertainty, and moved the partition's clk and rst_n pins to its south edge, where the

@@ -142,8 +142,14 @@ delay gives it.
      - 4 ns input and output delay
    * - rst_n, axi_rst_n
      - clk, aclk
-     - within 1,176 ps of the first synchronizer stage, no hold check
-     - within 1 ns, no hold check, against p0
+     - within 1,176 ps of the registers, no hold check; axi_rst_n to the AXI outputs
+       as the AXI ports
+     - within 1 ns of the registers, no hold check, against p0; axi_rst_n to the AXI
+       outputs as the AXI ports
+   * - scan_en
+     - none (0 in func mode)
+     - none
+     - 4 ns input delay against each phase at its SE pins and capture gate
 
 The reasons for the shift-mode entries are given below under Functional ports in
 test, and for the scan ports under Scan ports.
@@ -201,7 +207,11 @@ program sets it for each part over AXI before test:
    output delay against the phase that shifts it (table below), so the tester drives
    and strobes the four groups of partition chains a quarter period apart.
 4. Capture with scan_en at 0. Only the phase selected in CAPTURE_MASK pulses, and
-   only one phase is captured at a time.
+   only one phase is captured at a time. scan_en may change only in a scan_clk period
+   without a rising edge, with scan_clk held low, from 0 to 4 ns after phase 0's
+   reference of the rising edge that is left out. Such a period goes after the last
+   shift edge, before scan_en falls, and after the capture edge, before it rises (the
+   specification, section Scan enable).
 5. To capture another phase, lower test_mode, write TEST_CONTROL again and raise
    test_mode.
 6. After test, lower test_mode and apply both resets before functional use, because

@@ -146,7 +146,8 @@ ports marked aclk at rising edges of aclk.
    * - scan_en
      - in
      - 1
-     - static in shift
+     - changes only from 0 to 4 ns after a rising edge of scan_clk that is left out, at
+       phase 0's reference
      - west
      - 1 shifts the scan chains
    * - scan_in
@@ -519,7 +520,9 @@ Reset
 =====
 
 rst_n and axi_rst_n are asynchronous, active low, and each passes its own two-flop
-synchronizer in the top, after which every reset inside the block is synchronous.
+synchronizer in the top, after which every register is reset synchronously. The AXI
+domain's synchronizer is cleared by axi_rst_n itself, so its reset is asserted as
+axi_rst_n falls and released at the second rising aclk edge after axi_rst_n rises.
 The two domains can be reset alone, and either can be released first. rst_n must be
 held low for at least 4 clk cycles and axi_rst_n for at least 4 aclk cycles.
 
@@ -582,8 +585,8 @@ Ready outputs
 Under a clk-domain reset the outputs marked low are low no later than the fourth
 rising clk edge after rst_n falls, and stay low until the sweep has ended in every
 lane and in the top. They rise between 128 and 160 clk edges after rst_n rises, and
-nothing is accepted before. Under an AXI-domain reset they are low from the start of
-the reset until the synchronized reset releases. An access offered while its ready
+nothing is accepted before. Under an AXI-domain reset they are low while axi_rst_n is
+low and until the synchronized reset releases. An access offered while its ready
 is low waits, and an access in the first cycle after the ready rises is accepted
 normally.
 

@@ -601,9 +601,15 @@ Reset
 =====
 
 rst_n (clk domain) and axi_rst_n (aclk domain) are asynchronous, active-low inputs.
-Each passes its own two-flop synchronizer (fqa_sync) in the top, and every reset
-inside the block is synchronous, because no ASAP7 scan flop has an asynchronous reset.
-Datapath registers without a need for one have no reset term.
+Each passes its own two-flop synchronizer in the top, and every register behind them
+is reset synchronously, because no ASAP7 scan flop has an asynchronous reset.
+Datapath registers without a need for one have no reset term. rst_n passes fqa_sync,
+two plain flops. axi_rst_n clears both flops of fqa_reset_sync directly, so the AXI
+domain's reset is asserted as axi_rst_n falls and released at the second aclk edge
+after it rises. The AXI readies and valids are gated with it, so that no channel
+accepts or answers anything from the moment axi_rst_n falls, before the first aclk
+edge clears the interface logic. These two flops have an asynchronous reset and are
+kept out of the chains.
 
 While the clk-domain reset is asserted, the top writes every word of the round master
 to 0 and every word of the quanta shadow to 16,384. After the reset releases, each
@@ -629,7 +635,8 @@ port behaviour of each reset is given in the interface, section Reset.
 Scan and test
 =============
 
-The modes are func (test_mode 0, scan_en 0) and shift (test_mode 1, scan_en 1).
+The modes are func (test_mode 0, scan_en 0) and shift (test_mode 1, scan_en timed as
+a scan port).
 Scan flops replace plain flops in the layout database, by a project script, since the
 kit's scan_replace fails on ASAP7. In test mode every clock gate is open through its
 test enable and the SRAM read and write enables are held low.
@@ -773,6 +780,28 @@ chains against p0, as the integration notes state. The chain script traces every
 flop's clock back to its phase root and stops on a flop of any other phase, where a
 lockup latch would be needed. Hold must be met in shift at SS and FF.
 
+Scan enable
+-----------
+
+scan_en reaches the SE pin of every scan flop and the capture gate of every phase. It
+is timed in shift as a scan port, with the tester's 4 ns against each phase's
+reference, at the SE pins of that phase and at its capture gate. The capture gates
+are clocked by scan_clk ahead of the phase clocks, so the constraints keep each gate
+to its own phase's delay and cut it from the other three.
+
+The four phases' edges lie a quarter period apart, so no 4 ns window after one
+scan_clk edge keeps clear of them all. The test program therefore changes scan_en
+only in a scan_clk period without a rising edge, with scan_clk held low, from 0 to
+4 ns after phase 0's reference of the rising edge that is left out. With the tap
+nearest 2.5 ns, the change then comes at least 2.5 ns after the last edge of every
+phase (p3's, a quarter period after scan_clk falls) and at least 6 ns before its next
+edge. Each phase's own check covers a change from 0 to 4 ns after its edge with the
+next edge 10 ns later, that is at least 0 ns after the last edge and 6 ns before the
+next, so it covers this window too. The capture gate of the phase selected for
+capture opens at its next edge after the change, and the others stay closed. Flat
+timing reports the worst setup and hold of scan_en for each phase and the spread of
+its arrival over the phase's pins.
+
 Frozen test control
 -------------------
 
@@ -785,9 +814,10 @@ overwrite the tap and make p1 and p3 glitch.
 Shift and capture
 -----------------
 
-Shift is timed with scan_en held at 1, so that no functional path between phases
-exists in that mode. With scan_en free, the broadcast paths from the top's registers
-on p0 into partition 1 on p1, about 2.5 ns later, could not meet hold. Capture is not
+Shift is timed with scan_en free. A path between two phases is a functional path,
+which shift never captures because scan_en is 1 whenever the phases pulse, so the
+shift constraints cut these paths. The broadcast paths from the top's registers on p0
+into partition 1 on p1, about 2.5 ns later, could not meet hold. Capture is not
 a signed timing mode. Each phase k passes through a clock gate whose enable is
 scan_en | CAPTURE_MASK[k], so with scan_en low only the phases selected by the mask
 pulse. Capture pulses one phase at a time, that is the test program sets a single bit
@@ -1000,8 +1030,8 @@ like). A port path that passes in one and fails in the other by less than that o
 is a matter of reference, not of layout.
 
 In shift mode no register samples a functional input, because scan_en at 1 makes
-every scan flop take SI, and the registers kept out of the chains have their clock
-stopped by test_mode. The shift constraints therefore bound each functional input at
+every scan flop take SI, and the registers kept out of the chains that these inputs
+reach have their clock stopped by test_mode. The shift constraints therefore bound each functional input at
 4 ns from the pin to its register without a hold check, as for an asynchronous input.
 Flat timing shows that every register that these inputs reach takes SI or is stopped,
 and the scan shift simulation drives them with random values throughout the shift.
