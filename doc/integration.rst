@@ -167,9 +167,10 @@ quanta and counters in 128 clk cycles. desc_ready, drain_ready and the AXI addre
 write-data ready outputs rise when that sweep has ended, between 128 and 160 clk
 edges after rst_n rises. A read of STATUS issued during the sweep completes when the
 sweep has ended. Every quantum returns to 16,384 after a clk-domain reset, so software
-must write the quanta again after each one. An AXI request still without a response
-when the clk domain enters reset ends with SLVERR, and software must repeat a write
-that ended so.
+must write the quanta again after each one. An AXI request whose address (and, for a
+write, data) has been taken and that is still without a response when the clk domain
+enters reset ends with SLVERR (the interface, section Reset of the clk domain), and
+software must repeat a write that ended so.
 
 A reset of the AXI domain alone drops every outstanding request without a response,
 so the AXI master must abandon it. TEST_CONTROL keeps its value.

@@ -297,8 +297,9 @@ The slave follows AXI4-Lite with 32-bit data and 16-bit byte addresses on aclk. 
 most one read and one write are outstanding. A new write address is accepted only
 after the previous write response has been taken, and the same holds for reads. The
 read and write channels are independent, and the write address and data can arrive in
-either order or together. A read accepted at the same aclk edge as a write to the
-same register returns the value before the write. Address bits [1:0], s_axi_awprot
+either order or together. A read accepted at the aclk edge at which the later of a
+write's address and data is taken, to the same register, returns the value before
+the write. Address bits [1:0], s_axi_awprot
 and s_axi_arprot are ignored. Unused register bits read 0, and the bits of a write
 above a register's fields are ignored.
 
@@ -311,15 +312,17 @@ data 0 and no effect of a write, in these cases:
 * a write with s_axi_wstrb other than 4'b1111
 * a write of a quantum below 16,384
 
-A request whose response has not been given when the clk domain enters reset also
-ends with SLVERR and read data 0, whatever its register, but a write that ends so may
-or may not have taken effect (section Reset).
+A request whose address (and, for a write, data) has been taken and whose response
+has not been given when the clk domain enters reset also ends with SLVERR and read
+data 0, whatever its register, but a write that ends so may or may not have taken
+effect (section Reset).
 
 Registers
 =========
 
 Addresses are byte addresses of 32-bit words. Reset values are those after the
-clk-domain reset and sweep. An AXI-domain reset alone changes no register.
+clk-domain reset and sweep. An AXI-domain reset alone changes no register, apart
+from a write already handed to the clk domain (section Reset).
 
 .. list-table::
    :header-rows: 1
@@ -369,17 +372,19 @@ clk-domain reset and sweep. An AXI-domain reset alone changes no register.
 
 q runs from 0 to 63, i from 0 to 7 and k from 0 to 2. Every decision increments the
 COUNT word of its lane, kind and queue, and a table-full drop also increments the
-FULL_COUNT word of its lane. FULL_COUNT is cleared by the clk-domain reset, and a
-FULL_COUNT read returns the count as of a clk edge between the read's acceptance and
-its response.
+FULL_COUNT word of its lane. FULL_COUNT is cleared by the clk-domain reset. A
+FULL_COUNT read includes every table-full drop that was on the port before the read
+address was accepted, and none after the read data was returned.
 
 Because s_axi_arready is low during the clk-domain reset and sweep, a read of STATUS
 that completes with OKAY returns 1.
 
 A QUANTUM write reaches the lanes through the broadcast slot, and its write response
-follows the launch (section Fixed latencies). A QUANTUM[q] read returns the last
-value written to it, except while a write to the same queue is outstanding (section
-Concurrent requests). TEST_CONTROL cannot be changed, by a
+follows the launch (section Fixed latencies). A QUANTUM[q] read returns the quantum
+of q as of a clk edge between the read's acceptance and its response, that is the
+value of the last write to q launched by that edge. A ROUND read returns the round as
+of a clk edge between the read's acceptance and its response. TEST_CONTROL cannot be
+changed, by a
 write or by a reset, while test_mode is 1. Its use is given in the integration
 notes, section Test setup.
 
@@ -387,7 +392,8 @@ A COUNT read returns a count that includes every decision of that lane, kind and
 queue that was on the port at least 8 aclk cycles (16 clk cycles) before the read
 address was accepted, and none that was on the port after the read data was
 returned. A decision in between may or may not be counted. With no decision in the
-16 clk cycles before the read address is accepted, the count is exact. Counter reads
+16 clk cycles before the read address is accepted, the count includes every decision
+before the acceptance. Counter reads
 never cost a descriptor cycle.
 
 Test mode
@@ -398,7 +404,8 @@ instead of clk or aclk (the specification, section Scan and test), and the SRAMs
 neither read nor written. The AXI slave then runs on p0, that is on scan_clk, and
 normal AXI traffic is not supported. TEST_CONTROL keeps the value it had when
 test_mode rose, whatever is written to it and whichever reset is asserted, axi_rst_n
-included, and reads back that value after test_mode has fallen.
+included, and reads back that value after test_mode has fallen, until a clk-domain
+reset with test_mode at 0.
 
 Concurrent requests
 ===================
@@ -440,11 +447,12 @@ resource.
    * - a read and a write of one SRAM address at the same edge
      - The SRAM wrapper returns the word as it was before the write. The lanes and
        the counters forward around it, so no effect of this is seen at the ports.
-   * - an AXI read and write of one register at the same aclk edge
+   * - an AXI read of a register accepted at the aclk edge at which the later of a
+       write's address and data to it is taken
      - The read returns the value before the write.
-   * - a QUANTUM read while a write to the same queue is outstanding but not yet
-       launched
-     - The read returns either the old or the new quantum.
+   * - a QUANTUM read and a write to the same queue, outstanding together
+     - The read returns the quantum of the last write launched by the clk edge that
+       it samples (section Registers), that is the old or the new one.
    * - any access during a reset
      - The ready outputs of the port are low, so the access waits (section Reset).
    * - any access in the first cycle after a reset or sweep ends
@@ -543,19 +551,23 @@ first descriptor accepted after the sweep. A descriptor accepted at one of the f
 edges before the reset takes effect may or may not get a decision, and a testbench
 must not check those decisions.
 
-The AXI interface keeps running. Every request whose response has not been given
-when the clk domain enters reset ends with SLVERR and read data 0, whatever its
-register. A write that ends so may or may not have taken effect, except a QUANTUM
-write, whose queue holds 16,384 after the sweep in either case. A request accepted
-after the sweep is served normally.
+The AXI interface keeps running. A write counts as pending once its address and
+data have both been taken. A write with only one of them taken waits for the other
+and is served normally after the sweep. Every pending request whose response has not
+been given when the clk domain enters reset ends with SLVERR and read data 0,
+whatever its register. For a request pending at the reset, a response first valid at
+the fifth rising clk edge after rst_n falls, or earlier, may still be normal. Every
+later one is SLVERR. A write that ends with SLVERR may or may not have taken effect,
+except a QUANTUM write, whose queue holds 16,384 after the sweep in either case. A
+request accepted after the sweep is served normally.
 
 Reset of the AXI domain
 -----------------------
 
 A reset of the AXI domain alone clears the AXI interface logic, that is its channel
 state and any outstanding request. Outstanding requests are dropped without a
-response. A quantum write already handed to the clk domain may or may not be
-launched, and either outcome is allowed. TEST_CONTROL, quanta, rounds, counters and
+response. A QUANTUM or TEST_CONTROL write already handed to the clk domain may or
+may not take effect. TEST_CONTROL, quanta, rounds, counters and
 every lane keep their state, and descriptors,
 decisions and drain reports continue without a break.
 

@@ -376,14 +376,17 @@ sure every idle entry is examined and invalidated well before that.
   valid and idle at the S2 choice, is written invalid. The write changes the valid
   bit only, through the write mask.
 * Epoch scrub. Each lane counts round-advance broadcasts of every queue, and every
-  2^13 of them (EPOCH_W = 13 in fqa_pkg) ends an epoch. A 128-bit vector marks the
+  2^13 of them (EPOCH_W = 13 in fqa_pkg) ends an epoch. An epoch ends at the edge at
+  which the lane writes its 8,192nd round advance (e1+4 of that report). A 128-bit
+  vector marks the
   sets accessed by a packet or by a scrub operation in the current epoch. When an
   epoch ends, every set not marked gets a scrub operation, a bubble with that set
   index that passes down the pipeline and invalidates every idle way of the set.
   Cycles in which no descriptor is accepted take pending scrub operations first.
   Every pending operation is done within 128 cycles of the epoch's end, and one that
   cannot wait longer for such a cycle is forced. The lane then drops desc_ready for
-  one cycle and sends the bubble. The vector then clears.
+  one cycle and sends the bubble. The vector clears at the epoch's end, so the scrub
+  operations that follow mark their sets in the new epoch.
 
 Neither mechanism touches a live entry, so an entry ahead of the horizon is kept.
 
@@ -617,15 +620,17 @@ lane sweeps its 128 sets (every way written with a zero word) and its 64 queue-s
 words (R = 0, Q = 16,384) in 128 cycles, and writes its round copy to 0 through the
 same sweep. The top sweeps its eight counter SRAMs to zero in the same time. These
 register arrays have no reset term. desc_ready, drain_ready, s_axi_awready,
-s_axi_wready and s_axi_arready are low from the start of the reset until the sweep
-ends, and the top waits for the lanes' sweep including the pipeline delay to the
+s_axi_wready and s_axi_arready are low from the edges given in the interface, section
+Reset, until the sweep ends, and the top waits for the lanes' sweep including the pipeline delay to the
 partitions. Descriptors and drain reports in flight when the reset takes effect are
 discarded.
 
 The AXI interface holds every accepted request that waits on the clk domain (a
 counter read, a ROUND read, a quantum write waiting for the broadcast slot) in the
-aclk domain until it completes. Every request whose response has not been given when
-the clk domain enters reset ends with SLVERR, whatever its register.
+aclk domain until it completes. Every request whose address (and, for a write,
+data) has been taken and whose response has not been given when the clk domain enters
+reset ends with SLVERR, whatever its register (the interface, section Reset of the clk
+domain).
 
 A reset of the AXI domain alone clears the AXI interface logic, that is its channel
 state and any outstanding request, which is dropped without a response. TEST_CONTROL,
