@@ -19,6 +19,9 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_sdc $root/constraints/${level}_func.sdc
 unset_case_analysis [get_ports {test_mode scan_en}]
+# scan_en keeps the scan ports' zero minimum against the registers' mean clock
+# arrival, as in shift, so that its hold is repaired here. Its setup is timed in shift.
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 foreach corner $corners {
   read_spef -corner $corner $build/reports/eco_before.spef
 }

@@ -26,6 +26,9 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $root/constraints/${level}_func.sdc
 unset_case_analysis [get_ports {test_mode scan_en}]
+# scan_en keeps the scan ports' zero minimum against the registers' mean clock
+# arrival, as in shift, so that its hold is repaired here. Its setup is timed in shift.
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 puts "figure global_route_wns_before_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts "figure global_route_tns_before_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"

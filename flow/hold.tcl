@@ -38,6 +38,9 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 if {$level eq "fqa_top"} {
   set_case_analysis 0 [get_ports test_mode]
 }
+# scan_en keeps the scan ports' zero minimum against the registers' mean clock
+# arrival, as in shift, so that its hold is repaired here. Its setup is timed in shift.
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 if {$routed} {
   estimate_parasitics -global_routing
 } else {

@@ -113,6 +113,9 @@ read_sdc $fix_sdc
 # it free, scan_clk's phases reach them too, and the reference pin then launches from
 # scan_clk against a capture on clk.
 unset_case_analysis [get_ports scan_en]
+# scan_en keeps the scan ports' zero minimum against the registers' mean clock
+# arrival, as in shift, so that its hold is repaired here. Its setup is timed in shift.
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 foreach corner $corners {
   read_spef -corner $corner $build/reports/fix_before.spef
 }
