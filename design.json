@@ -69,6 +69,7 @@
    "+test=wrap",
    "+test=clk_reset",
    "+test=axi_reset",
+   "+test=axi_reset_outputs",
    "+test=registers",
    "+test=test_control"
   ],

@@ -370,7 +370,7 @@ does not exist yet.
      - A read of INFO accepted at an aclk edge, axi_rst_n falling before its response
        with the master in reset: s_axi_awready and s_axi_wready stayed 1 at the first
        three aclk edges of the reset, and s_axi_rvalid 1 with the dropped read's data
-       where its response fell due then (20 samples in 16 resets). The AXI
+       where its response fell due then. The AXI
        synchronizer had no asynchronous assertion, so the slave cleared its outputs at
        the third edge.
      - high

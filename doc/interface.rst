@@ -598,7 +598,8 @@ Under a clk-domain reset the outputs marked low are low no later than the fourth
 rising clk edge after rst_n falls, and stay low until the sweep has ended in every
 lane and in the top. They rise between 128 and 160 clk edges after rst_n rises, and
 nothing is accepted before. Under an AXI-domain reset they are low while axi_rst_n is
-low and until the synchronized reset releases. An access offered while its ready
+low and until the synchronized reset releases, and the readies rise at the third
+rising aclk edge after axi_rst_n rises at the earliest. An access offered while its ready
 is low waits, and an access in the first cycle after the ready rises is accepted
 normally.
 

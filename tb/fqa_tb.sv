@@ -6,6 +6,9 @@ module fqa_tb;
   // clk edges from a reset pin falling to the ready outputs being low
   localparam int RESET_LATENCY = 4;
   localparam int AXI_RESET_LATENCY = 8;
+  // aclk edges after axi_rst_n rises with the AXI readies and response valids still low, two in the
+  // synchronizer and one more because the readies are registered
+  localparam int AXI_RELEASE_EDGES = 3;
   localparam int SWEEP_CYCLES = 128;
   // clk edges from rst_n rising to desc_ready rising
   localparam int RELEASE_LATENCY = 131;
@@ -227,6 +230,7 @@ module fqa_tb;
   int           bready_hold;
   int           rready_hold;
   int           ready_delay_max;
+  bit           ready_in_axi_reset;
   bit           eager;
   int           reads_done;
   int           writes_done;
@@ -398,8 +402,8 @@ module fqa_tb;
       s_axi_awvalid = 1'b0;
       s_axi_wvalid = 1'b0;
       s_axi_arvalid = 1'b0;
-      s_axi_bready = 1'b0;
-      s_axi_rready = 1'b0;
+      s_axi_bready = ready_in_axi_reset;
+      s_axi_rready = ready_in_axi_reset;
       return;
     end
     s_axi_awvalid = 1'b0;
@@ -1215,6 +1219,8 @@ module fqa_tb;
       read_early = 1'b0;
       b_held = 1'b0;
       r_held = 1'b0;
+      bready_hold = 0;
+      rready_hold = 0;
       if (quantum_pending) begin
         quantum_writing[quantum_pending_queue] = 1'b0;
       end
@@ -1386,6 +1392,7 @@ module fqa_tb;
     bready_hold = 0;
     rready_hold = 0;
     ready_delay_max = 0;
+    ready_in_axi_reset = 1'b0;
     eager = 1'b0;
     reads_done = 0;
     writes_done = 0;
@@ -2191,6 +2198,135 @@ module fqa_tb;
     final_sample = -1;
   endtask
 
+  // the slave outputs that an AXI-domain reset holds low
+  function automatic void axi_outputs_low(string moment, string where);
+    string high;
+    high = "";
+    if (s_axi_awready) begin
+      high = {high, " s_axi_awready"};
+    end
+    if (s_axi_wready) begin
+      high = {high, " s_axi_wready"};
+    end
+    if (s_axi_arready) begin
+      high = {high, " s_axi_arready"};
+    end
+    if (s_axi_bvalid) begin
+      high = {high, s_axi_bready ? " s_axi_bvalid (taken)" : " s_axi_bvalid"};
+    end
+    if (s_axi_rvalid) begin
+      high = {high, s_axi_rready ? " s_axi_rvalid (taken)" : " s_axi_rvalid"};
+    end
+    axi_reset_outputs_low: assert (high == "")
+      else fail($sformatf("%s high at %s, %s", high.substr(1, high.len() - 1), moment, where));
+  endfunction
+
+  function automatic void axi_responses_low(string moment, string where);
+    axi_dropped_response: assert (!s_axi_bvalid && !s_axi_rvalid)
+      else fail($sformatf("bvalid %b rvalid %b at %s, %s", s_axi_bvalid, s_axi_rvalid, moment, where));
+  endfunction
+
+  // a read accepted, then dropped by axi_rst_n low for 6 aclk cycles
+  task automatic axi_reset_drop(bit [15:0] address, int delay, bit ready_high, inout int cases, inout int owed);
+    string where;
+    string level;
+    int edge_index;
+    bit [31:0] data;
+    bit [1:0] resp;
+    level = ready_high ? "high" : "low";
+    where = $sformatf("read 0x%04h, fall %0d clk cycles after its address, bready and rready %s in reset", address,
+                      delay, level);
+
+    axi_read(address);
+    while (!(read_busy && ar_taken)) begin
+      tick();
+    end
+
+    // rready stays low until the fall, so the response is still owed when the reset starts
+    rready_hold = AXI_TIMEOUT;
+    run_cycles(delay);
+    require(read_busy, $sformatf("response still owed at the fall, %s", where));
+    if (r_held) begin
+      owed++;
+    end
+    cases++;
+    ready_in_axi_reset = ready_high;
+    axi_reset_assert();
+    read_ops.delete();
+    write_ops.delete();
+
+    // every aclk edge with axi_rst_n low
+    edge_index = 0;
+    while (1) begin
+      if (aclk == 1'b0) begin
+        edge_index++;
+        axi_outputs_low($sformatf("aclk edge %0d after axi_rst_n fell", edge_index), where);
+      end
+      if (edge_index == 6) begin
+        break;
+      end
+      tick();
+    end
+
+    // the edges of the synchronized release
+    axi_reset_release();
+    ready_in_axi_reset = 1'b0;
+    edge_index = 1;
+    axi_outputs_low("aclk edge 1 after axi_rst_n rose", where);
+    while (edge_index < AXI_RELEASE_EDGES) begin
+      tick();
+      if (aclk == 1'b0) begin
+        edge_index++;
+        axi_outputs_low($sformatf("aclk edge %0d after axi_rst_n rose", edge_index), where);
+      end
+    end
+
+    // no late response for the dropped read
+    while (edge_index < 10) begin
+      tick();
+      if (aclk == 1'b0) begin
+        edge_index++;
+        axi_responses_low($sformatf("aclk edge %0d after axi_rst_n rose", edge_index), where);
+      end
+    end
+
+    read_now_value(ADDR_INFO, data, resp);
+    axi_info_after_reset: assert (resp == 2'b00 && data == INFO_VALUE)
+      else fail($sformatf("INFO after the reset: response %0d data 0x%08h, %s", resp, data, where));
+    axi_read(address);
+    wait_axi();
+  endtask
+
+  task automatic test_axi_reset_outputs();
+    bit [15:0] address;
+    int cases;
+    int owed;
+    model.clear_stats();
+    fill_pools(1'b0);
+    background_traffic(300);
+    counter_reads_on = 0;
+    wait_axi();
+    cases = 0;
+    owed = 0;
+    for (int ready_high = 0; ready_high < 2; ready_high++) begin
+      for (int delay = 0; delay <= 6; delay++) begin
+        for (int target = 0; target < 4; target++) begin
+          case (target)
+            0: address = ADDR_INFO;
+            1: address = ADDR_TEST_CONTROL;
+            2: address = 16'h0200 + 16'(4 * random_range(0, QUEUES - 1));
+            default: address = count_address(0, random_range(0, 2), random_range(0, QUEUES - 1));
+          endcase
+          axi_reset_drop(address, delay, ready_high[0], cases, owed);
+        end
+      end
+    end
+    $display("NOTE %0d of %0d dropped reads had rvalid up and waiting when axi_rst_n fell", owed, cases);
+    require(owed > 0, "a read response waiting when axi_rst_n fell");
+    print_stats();
+    final_sample = -1;
+  endtask
+
   // scan clock cycle in test mode: sample at the low phase, then one rising edge
   // p2 rises as scan_clk falls, so the readies are sampled a quarter period later
   task automatic scan_cycle();
@@ -2496,6 +2632,7 @@ module fqa_tb;
       "wrap": test_wrap();
       "clk_reset": test_clk_reset();
       "axi_reset": test_axi_reset();
+      "axi_reset_outputs": test_axi_reset_outputs();
       "registers": test_registers();
       "test_control": test_test_control();
       default: fail($sformatf("unknown test %s", test_name));
