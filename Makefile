@@ -485,22 +485,25 @@ check-routed:
 
 # the whole sign-off: both levels to GDS and views, the command on each, then the
 # project's own checks. The steps run side by side as far as their inputs allow, at most
-# SIGNOFF_JOBS at a time: the partition's checks while the top is built, and the top's
-# two timed scan shift runs (38 minutes each on route-12) beside the rest. Each step writes
-# its own log in build/signoff_steps; the end lists every step's verdict and counts them.
+# SIGNOFF_JOBS at a time: the partition's checks while the top is built, then the top's
+# sign-off run and shorter checks ahead of its views and its two timed scan shift runs
+# (about 70 and 45 minutes). Each step writes its own log in build/signoff_steps; the end
+# lists every step's verdict and counts them. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
 SIGNOFF_JOBS := 4
 SIGNOFF_CORES := 8
-SIGNOFF_STEPS := scan-shift-timed-top-ss scan-shift-timed-top-ff views-top signoff-pair signoff-top \
-	scan-shift-timed-pair scan-shift flat-timing boundary-timing phase-arrivals check-routed ir-routed \
-	check-pins scan-chain-table
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := signoff-pair scan-shift-timed-pair signoff-top flat-timing boundary-timing phase-arrivals \
+	check-routed scan-shift scan-chain-table ir-routed scan-shift-timed-top-ss scan-shift-timed-top-ff views-top \
+	check-pins
 
 signoff-pair: $(macro_libs)
 	$(MAKE) --no-print-directory LEVEL=fqa_lane_pair gds views
-	signoff run -j $(SIGNOFF_CORES) signoff/fqa_lane_pair.toml
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/fqa_lane_pair.toml
 
 signoff-top: $(macro_libs)
 	$(MAKE) --no-print-directory LEVEL=fqa_top gds views
-	signoff run -j $(SIGNOFF_CORES) signoff/fqa_top.toml
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/fqa_top.toml
 
 # what each step waits for, and what it runs where that is not the target of its name
 build-pair:
@@ -515,8 +518,8 @@ step_after_ir-routed = step-signoff-top
 step_after_check-pins = step-views-top
 step_run = $(MAKE) --no-print-directory $(1)
 step_run_views-top = $(MAKE) --no-print-directory LEVEL=fqa_top views
-step_run_signoff-pair = signoff run -j $(SIGNOFF_CORES) signoff/fqa_lane_pair.toml
-step_run_signoff-top = signoff run -j $(SIGNOFF_CORES) signoff/fqa_top.toml
+step_run_signoff-pair = signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/fqa_lane_pair.toml
+step_run_signoff-top = signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/fqa_top.toml
 
 $(addprefix step-,$(SIGNOFF_STEPS)): step-%: $$(or $$(step_after_$$*),$$(step_after))
 	@mkdir -p build/signoff_steps
