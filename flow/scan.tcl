@@ -13,6 +13,21 @@ set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
   error "no scan_en net"
 }
+
+# scan enable delay
+# shift times scan_en with the scan ports' zero minimum at every SE pin, and the pins
+# nearest the port missed hold there by 8 ps at FF at global route. Two buffers at the
+# port delay every SE pin alike, where hold buffers at the pins would crowd the flops.
+set scan_enable_buffer BUFx2_ASAP7_75t_R
+set net $scan_enable
+foreach stage {0 1} {
+  set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] scan_enable_delay_$stage]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block scan_enable_delay_$stage]
+  [$buffer findITerm Y] connect $net
+}
+set scan_enable $net
+
 # flops behind the clock gates in unscanned_clock_gates stay plain, since their clock
 # stops in test mode and they are kept out of the chains
 proc clock_gate_of {flop} {
