@@ -792,10 +792,10 @@ scan_en reaches the SE pin of every scan flop and the capture gate of every phas
 is timed in shift as a scan port, with the tester's 4 ns against each phase's
 reference, at the SE pins of that phase and at its capture gate. The capture gates
 are clocked by scan_clk ahead of the phase clocks, so the constraints keep each gate
-to its own phase's delay and cut it from the other three. At each level scan_en passes
-two buffers at its port before it fans out to the SE pins, so that the pins nearest
-the port meet hold at the zero minimum, and the flow's hold repairs time it with that
-minimum too.
+to its own phase's delay and cut it from the other three. The flow's hold repairs
+time scan_en with the zero minimum too, and the scan stage puts buffers between the
+port and the SE pins, so that the pins nearest the port meet hold with delay shared
+by every pin rather than with hold buffers at the flops.
 
 The four phases' edges lie a quarter period apart, so no 4 ns window after one
 scan_clk edge keeps clear of them all. The test program therefore changes scan_en
