@@ -35,11 +35,15 @@ puts "figure eco_hold_before_ps [format %.1f [sta::time_sta_ui [sta::worst_slack
 # setup or hold below that margin is changed.
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set slew_before 0
-if {[info exists eco_repair_design] && $eco_repair_design} {
-  set slew_before [sta::max_slew_violation_count]
-  puts "figure eco_slew_violations_before $slew_before"
-}
+# slew
+# slew is repaired again on extracted wires at every level: the top's round broadcast
+# and partition outputs reached 0.52 ns against the estimate's 0.32, and route-21's
+# partition left 26 clock-gate SE pins of its test_mode tree at 322 ps against 320. The
+# repair reads the new buffers' wires from global routes, and with no margin route-4
+# still left 6 pins up to 0.360 ns at sign-off, so it aims 30% under the limit.
+set eco_slew_margin 30
+set slew_before [sta::max_slew_violation_count]
+puts "figure eco_slew_violations_before $slew_before"
 if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $slew_before > 0} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   foreach {layer adjustment} $layer_adjustments {
@@ -103,10 +107,8 @@ file delete $build/reports/eco_after.spef
 report_design_area
 puts "figure eco_setup_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts "figure eco_hold_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
-if {[info exists eco_repair_design] && $eco_repair_design} {
-  set slew_violations [sta::max_slew_violation_count]
-  puts "figure eco_slew_violations $slew_violations"
-  stage_check "slew violations" $slew_violations <= 0
-}
+set slew_violations [sta::max_slew_violation_count]
+puts "figure eco_slew_violations $slew_violations"
+stage_check "slew violations" $slew_violations <= 0
 stage_verdict eco
 

@@ -120,12 +120,6 @@ proc sram_orientation {inst} {
 # that flat timing loses against the partition's views
 set eco_hold_margin 10
 set eco_setup_margin 10
-# slew is repaired again after routing, since the long nets of the round broadcast and
-# the partitions' outputs reached 0.52 ns against the estimate's 0.32. The repair reads
-# the new buffers' wires from global routes, and with no margin route-4 still left 6 pins
-# up to 0.360 ns at sign-off, so it aims 30% under the limit.
-set eco_repair_design 1
-set eco_slew_margin 30
 
 # stage targets
 # the final database must meet these at SS and FF, each timed alone as sign-off times
