@@ -38,9 +38,10 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # slew
 # slew is repaired again on extracted wires at every level: the top's round broadcast
 # and partition outputs reached 0.52 ns against the estimate's 0.32, and route-21's
-# partition left 26 clock-gate SE pins of its test_mode tree at 322 ps against 320. The
-# repair reads the new buffers' wires from global routes, and with no margin route-4
-# still left 6 pins up to 0.360 ns at sign-off, so it aims 30% under the limit.
+# partition left 26 clock-gate SE pins of its test_mode tree at 322 ps against 320 after
+# its post-route stage, which read none over the limit before it routed again. With no
+# margin route-4 still left 6 pins up to 0.360 ns at sign-off, so the repair aims 30%
+# under the limit.
 set eco_slew_margin 30
 set slew_before [sta::max_slew_violation_count]
 puts "figure eco_slew_violations_before $slew_before"
@@ -55,10 +56,10 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $sle
     }
   }
   # the resizer's edits report to the global router, which must hold routes by then
+  # slew is repaired whenever the stage routes again, since slews close to the limit on
+  # the routed database can pass it once every wire is routed anew
   global_route
-  if {$slew_before > 0} {
-    repair_design -slew_margin $eco_slew_margin
-  }
+  repair_design -slew_margin $eco_slew_margin
   # setup is repaired to eco_setup_margin whenever the stage routes again, since routing
   # every net again cost the partition's worst path 3.1 ps (route-5) and 7.8 ps (route-6,
   # where setup stood at +2.3 ps and only hold was repaired)
