@@ -210,9 +210,9 @@ program sets it for each part over AXI before test:
 4. Capture with scan_en at 0. Only the phase selected in CAPTURE_MASK pulses, and
    only one phase is captured at a time. scan_en may change only in a scan_clk period
    without a rising edge, with scan_clk held low, from 0 to 4 ns after phase 0's
-   reference of the rising edge that is left out. Such a period goes after the last
-   shift edge, before scan_en falls, and after the capture edge, before it rises (the
-   specification, section Scan enable).
+   reference of the rising edge that is left out. scan_en falls in such a period after
+   the last shift edge and rises in another after the capture edge (the specification,
+   section Scan enable).
 5. To capture another phase, lower test_mode, write TEST_CONTROL again and raise
    test_mode.
 6. After test, lower test_mode and apply both resets before functional use, because

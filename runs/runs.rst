@@ -2,8 +2,9 @@
 Runs
 ====
 
-The RTL is frozen from commit 23f2f41 (ten top chains). Every run from route-2 on uses
-the frozen RTL.
+The RTL is frozen from commit 23f2f41 (ten top chains). Every run from route-2 to
+route-19x uses the frozen RTL, and route-20 on the RTL of commit c102c79, whose AXI
+domain's reset is asserted with axi_rst_n.
 
 Each row is one run of the flow on the level named, with the figures that its
 reports gave. Slack is at SS with 5% OCV and 35 ps of setup uncertainty. A dash means
@@ -802,3 +803,33 @@ that the run did not reach the stage that gives the figure.
      - 0
      - 4,310.4
      - `the same routes in every build <2026-12-25-top-fix-repeat.rst>`__
+   * - route-20
+     - fqa_lane_pair
+     - commit 629d3a0 in the project folder, the partition's stages from the tree's hold stage on, with scan_en given the zero minimum in the hold repairs; parted from route-13 at that stage and stopped at final_fast on hold at FF
+     - +10.4 (final stage)
+     - 0
+     - +4.5 at FF (final_fast, against 6)
+     - not read
+     - 0 (router)
+     - not read
+     - `AXI-domain reset, scan enable timing and the capture mask <2026-12-25-axi-reset-and-scan-enable.rst>`__
+   * - route-21
+     - fqa_lane_pair
+     - commit 946be2e in the project folder, from the scan stage on, with two buffers at the scan_en port; stopped at the final stage on 26 slew violations at SS (clock-gate SE pins on the test_mode tree, 322 ps against 320)
+     - +14.3 (final stage)
+     - 0
+     - not reached
+     - not read
+     - 0 (router)
+     - not read
+     - `AXI-domain reset, scan enable timing and the capture mask <2026-12-25-axi-reset-and-scan-enable.rst>`__
+   * - route-22
+     - fqa_lane_pair
+     - commit ac58f46 in the project folder, post-route stage on route-21's routed database with slew checked at every level; read no slew violation before routing again, and was stopped
+     - +6.3 (post-route stage, before its repair)
+     - not read
+     - +0.9 (before its repair)
+     - not read
+     - not reached
+     - not read
+     - `AXI-domain reset, scan enable timing and the capture mask <2026-12-25-axi-reset-and-scan-enable.rst>`__

@@ -11,6 +11,20 @@ counters, an AXI4-Lite register file and clock, reset and scan control. The bloc
 
 ![fqa_top routed](runs/pictures/fqa_top_routed.png)
 
+The RTL and constraints of this commit are not signed off. The RTL changed after
+the freeze for one failing test: the AXI domain's reset is now asserted as axi_rst_n
+falls, so that the AXI readies and valids are low at every aclk edge of the reset
+(review row C18). Shift now times scan_en as a scan port at both levels (C19), and
+the capture-mask exception states its true clock and bound (C20). The change is
+recorded in [runs/2026-12-25-axi-reset-and-scan-enable.rst](runs/2026-12-25-axi-reset-and-scan-enable.rst).
+The partition was built again on this commit's flow (route-20 to route-23), which now
+also repairs scan_en's hold and checks slew after routing at every level. Route-20
+and route-21 stopped at their own final checks (hold at FF 4.5 ps against 6, and 26
+slew violations at SS), and route-23, the post-route stage that now repairs slew, had
+not ended when these figures were written. The top has not been laid out on it.
+Unless a row or paragraph names this change, the figures below come from the earlier
+runs that they name, on the RTL and constraints before it.
+
 Release 1.0 is commit 8e5e7d9. `make signoff` ran once from a clean checkout of that
 commit with an empty build folder and ended with every step passed: both levels
 SIGNOFF PASS (signoff-17, partition: setup +6.9 ps at SS, hold +5.6 ps at FF;
@@ -56,7 +70,7 @@ SIGNOFF PASS with 29 checks passed and wrote its figures to runs/signoff.csv, an
 The top's `--release` was not run. The figures in the table below are still release
 1.0's.
 
-The RTL is frozen at commit 23f2f41 (see below). Unless a row names another run, the
+The RTL was frozen at commit 23f2f41 (see below). Unless a row names another run, the
 figures below come from the `make signoff` run of commit 8e5e7d9 (the partition's and
 the top's route-12, signoff-17 and signoff-18), named in [runs/runs.rst](runs/runs.rst),
 and the testbench figures from commit 195ac95.
@@ -77,11 +91,11 @@ and the testbench figures from commit 195ac95.
 | outline | 5:1 strip; at most 11,660 um2 (partition) and 67,500 um2 (top) | partition 116.64 x 99.90 um, 11,652 um2; top 584.064 x 115.56 um (5.05:1), 67,494 um2 | signoff-17, signoff-18 (goals) | met |
 | routing layers | partitions M1-M6, top M1-M7, M8-M9 grid only | partition within M2-M6, 0 router violations (signoff-17); top within M2-M7, 0 router violations (signoff-18) | signoff | met |
 | static IR drop | 3% at 1.25 times the heavier load | partition at 1x, func workload: 0.31% (VDD) / 0.29% (VSS) against its 0.6% share; top 0.78% against 1.8% (signoff-18, sign-off's own check), 1.31% / 1.31% fed from the bumps; the block, levels added at 1.25 times the heavier (func) load: 2.03% / 2.00% against 3%; shift 0.06% / 0.05% (partition) and 0.14% / 0.19% (top) at 1x (route-12) | signoff-17, signoff-18, make ir-routed | met (estimates: SRAM power from the specification) |
-| port budgets | 530 ps, 590 ps, 470 ps, 1,100 ps, 4 ns | in the SDC; sign-off sdc check passes (signoff-17, signoff-18) | signoff | passes |
+| port budgets | 530 ps, 590 ps, 470 ps, 1,100 ps, 4 ns | in the SDC; sign-off sdc check passes (signoff-17, signoff-18); with this commit's constraints, scan_en timed in shift against each phase, early sign-off sdc check passes at both levels (CI, commit 2c2da06) | signoff | passes |
 | hold, lockup latches, hold buffers, chain balance | both modes and corners, under 8%, within 10% | hold +5.6 ps (partition) and +8.8 ps (top) at FF in both modes; no chain crosses a phase, so no lockup latch; hold buffers 4.8% (partition), 5.1% (top); the block's 42 chains of 454 to 456 flops, 0.4% off the mean (route-12) | signoff-17, signoff-18, make check-routed | met |
 | scan shift | every chain shifts | the block's 42 chains shift a random pattern with random functional inputs, each chain driven and strobed against its own phase, without delays and with the routed netlists' cell and wire delays at SS and FF at the reset tap (route-12) | make scan-shift, make scan-shift-timed | met |
 | pins | descriptors north over their lanes, decisions and drain south, clk south middle, AXI and scan west | every group on its edge and lane in the top's abstract, 1,123 pins (route-12) | make check-pins | met |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines and branches (partition), 100% lines and 99.6% branches (top); 28 of 30 mutants (partition, signoff-17) and 29 of 30 (top, signoff-18); survivors listed in the [record](runs/2026-12-24-clean-signoff.rst) | make ci, signoff | met |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines and branches (partition), 100% lines and 99.6% branches (top); 28 of 30 mutants (partition, signoff-17) and 29 of 30 (top, signoff-18); survivors listed in the [record](runs/2026-12-24-clean-signoff.rst); with this commit's RTL, 100% lines and 99.6% branches and every mutant of the top's draw caught (CI's function run of commit 2c2da06) | make ci, signoff | met |
 | control outputs after reset | none unknown | none unknown from the eighth cycle (Icarus, four-state) | make check-fourstate | met on RTL |
 
 ## Layout
@@ -106,7 +120,7 @@ the specification counts each SRAM's power in its place.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the four-state reset check, the equivalence proof of partition mutant 30, the partition through placement with its constraint and floorplan checks, the checks' bad-input cases, and the early sign-off run of both levels (about 15 minutes) |
-| `make signoff` | both levels from a clean checkout to GDS and views, the whole `signoff` run of each, then the project's own checks below; the steps run side by side where their inputs allow (at most 4 at a time, `SIGNOFF_JOBS`), each into its own log in `build/signoff_steps/`, and the last lines list each step's verdict (4 hours 15 minutes on 15 cores in the route-12 run) |
+| `make signoff` | both levels from a clean checkout to GDS and views, the whole `signoff` run of each, then the project's own checks below; the steps run side by side where their inputs allow (at most 4 at a time, `SIGNOFF_JOBS`), each into its own log in `build/signoff_steps/`, and the last lines list each step's verdict; `SIGNOFF_FLAGS=--record` makes both sign-off runs renew `runs/signoff.csv` (4 hours 15 minutes on 15 cores in the route-12 run) |
 | `make gds views LEVEL=fqa_lane_pair` | a level through synthesis, floorplan, grid, scan, placement, chains, clock tree, routing, post-route repair, fill, GDS and the hand-off views (also `LEVEL=fqa_top`) |
 | `make scan-shift` | shifts a random pattern through every chain of both routed netlists with the staggered phases (Icarus), and a broken chain that must fail |
 | `make scan-shift-timed` | both levels' chains with the routed netlists' cell and wire delays from an SDF at SS and FF, and a flop clocked a quarter period late that must fail the partition (the top took 38 minutes a corner in the route-12 run; `scan-shift-timed-pair`, `scan-shift-timed-top-ss` and `scan-shift-timed-top-ff` run the parts alone) |
@@ -130,8 +144,10 @@ block's chain definitions to the top's views.
 ## RTL freeze
 
 The RTL is frozen from commit 23f2f41, whose change set TOP_CHAINS to 10 for chains of
-balanced length. No RTL change has followed. A later RTL change needs a reason from a report, a review or a
-failing test, and is recorded in `runs/`.
+balanced length. A later RTL change needs a reason from a report, a review or a
+failing test, and is recorded in `runs/`. One has followed: commit c102c79 asserts the
+AXI-domain reset with axi_rst_n (fqa_reset_sync) and gates the AXI readies and valids
+with it, for the failing testbench run axi_reset_outputs (review row C18).
 
 ## Documents
 
@@ -149,6 +165,17 @@ the command's checks as `LEVEL:check` and the project's own checks by name: none
 route-18, whose flat func hold at FF passes at +4.1 ps. Left open, without a
 failing check:
 
+- The top has not been laid out or signed off with the RTL and constraints of this
+  commit, so nothing yet shows at sign-off the AXI outputs' new path from axi_rst_n,
+  the capture-mask paths bounded by the new exception in the func timing report, or
+  scan_en's timing at the top, for which flat timing now reports each phase's setup,
+  hold and arrival spread.
+- A single 4 ns window after one scan_clk edge cannot clear all four phases, so
+  scan_en may change only in a scan_clk period without a rising edge (the
+  specification, section Scan enable). The per-phase checks cover that window by the
+  reasoning given there. No simulation or tester pattern exercises it.
+- The scan stage puts two buffers at each level's scan_en port, and the global
+  placement's design repair replaces the second when it buffers the fanout.
 - Release 1.0 is not rebuilt by its own commit (route-12b above). The flow of release
   1.0.1 repeats itself through the top's eco stage, and through the clock and repair
   rounds of its fix stage. The fix stage's hold repair destroys the wires of unchanged
