@@ -23,7 +23,7 @@ set net $scan_enable
 foreach stage {0 1} {
   set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] scan_enable_delay_$stage]
   [$buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block scan_enable_delay_$stage]
+  set net [odb::dbNet_create $block scan_enable_$stage]
   [$buffer findITerm Y] connect $net
 }
 set scan_enable $net
