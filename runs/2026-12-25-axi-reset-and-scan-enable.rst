@@ -112,7 +112,64 @@ ac58f46). Route-22 ran that stage on route-21's routed database and read::
 so the slews passed the limit only once the stage had routed every wire again, and a
 repair that waited for a violation would not have run. Route-22 was stopped there.
 The stage now repairs slew, 30% under the limit, whenever it routes again (commit
-02e7ad1). Route-23 runs it on route-21's routed database.
+02e7ad1). Route-23 ran it on route-21's routed database, and the partition then passed
+every stage check::
+
+   [INFO RSZ-0034] Found 19 slew violations.
+   [INFO RSZ-0038] Inserted 32 buffers in 18 nets.
+   figure eco_nets_rerouted 22148
+   figure eco_drc_violations 0
+   figure eco_setup_ps 15.9
+   figure eco_hold_ps 9.5
+   figure eco_slew_violations 0
+   figure final_wns_ps 17.4
+   figure final_hold_fast_ps 9.5
+
+.. list-table:: The partition's stage figures (ps)
+   :header-rows: 1
+
+   * - figure
+     - route-13
+     - route-20
+     - route-21
+     - route-23
+   * - setup at SS, final stage
+     - +12.4
+     - +10.4
+     - +14.3
+     - +17.4
+   * - hold at FF, final_fast stage
+     - +9.4
+     - +4.5 (stop)
+     - not reached
+     - +9.5
+   * - slew violations at SS, final stage
+     - 0
+     - 0
+     - 26 (stop)
+     - 0
+
+signoff-34, the whole sign-off run on route-23 with ``--record``, timed both modes
+with the new constraints: setup +17.4 ps at SS and hold +9.5 ps at FF in func and in
+shift, shift setup +3,899 ps at SS, and the slack, electrical, clocks, sdc,
+constrained and exceptions checks passed. It failed where it read the routed netlist:
+the scan stage had named each scan_en port buffer's output net after the buffer, so
+the netlist declared scan_enable_delay_0 as a wire and a cell::
+
+   ERROR equiv  ... final.v:90640: ERROR: Cannot add cell `\scan_enable_delay_0' because a signal with the same name was already created
+   FAIL  parasitics  fail SS: 1 of 22944 loaded nets have no or partial parasitics (unrouted or open?): scan_enable_delay_0
+
+and equiv, power, ir and gatesim could not run. The nets now have names of their own
+(commit d307c6a), which reruns the partition from its scan stage. runs/signoff.csv was
+not renewed from this run.
+
+Not done
+========
+
+The top has not been laid out on this change, so its sign-off, the func timing
+report's paths from the capture mask, scan_en's timing at the top and flat timing's
+scan_en figures are still to come. No simulation drives scan_en in a scan_clk period
+without a rising edge.
 
 Flat timing now reports, for each phase, the worst setup and hold of scan_en at the
 SE pins and at the capture gate, the number of SE pins, and the spread of scan_en's

@@ -833,3 +833,23 @@ that the run did not reach the stage that gives the figure.
      - not reached
      - not read
      - `AXI-domain reset, scan enable timing and the capture mask <2026-12-25-axi-reset-and-scan-enable.rst>`__
+   * - route-23
+     - fqa_lane_pair
+     - commit 02e7ad1 in the project folder, post-route stage on route-21's routed database with slew repaired whenever it routes again (32 buffers in 18 nets), then final, GDS and views; every stage check met
+     - +17.4 (final stage)
+     - 0
+     - +9.5 at FF (final_fast)
+     - not read
+     - 0 (router)
+     - not read
+     - `AXI-domain reset, scan enable timing and the capture mask <2026-12-25-axi-reset-and-scan-enable.rst>`__
+   * - signoff-34
+     - fqa_lane_pair
+     - whole sign-off run on route-23 with ``--record``; SIGNOFF FAIL: equiv, power, ir and gatesim could not read the netlist, which declared scan_enable_delay_0 as a wire and a cell, and parasitics missed that net; slack, electrical, clocks and sdc passed
+     - +17.4
+     - 0
+     - +9.5 func and shift at FF
+     - 0
+     - 0
+     - not read
+     - `AXI-domain reset, scan enable timing and the capture mask <2026-12-25-axi-reset-and-scan-enable.rst>`__

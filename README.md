@@ -17,11 +17,14 @@ falls, so that the AXI readies and valids are low at every aclk edge of the rese
 (review row C18). Shift now times scan_en as a scan port at both levels (C19), and
 the capture-mask exception states its true clock and bound (C20). The change is
 recorded in [runs/2026-12-25-axi-reset-and-scan-enable.rst](runs/2026-12-25-axi-reset-and-scan-enable.rst).
-The partition was built again on this commit's flow (route-20 to route-23), which now
-also repairs scan_en's hold and checks slew after routing at every level. Route-20
-and route-21 stopped at their own final checks (hold at FF 4.5 ps against 6, and 26
-slew violations at SS), and route-23, the post-route stage that now repairs slew, had
-not ended when these figures were written. The top has not been laid out on it.
+The partition was built again on the flow of commit 02e7ad1 (route-20 to route-23),
+which also repairs scan_en's hold and repairs slew after routing at every level.
+Route-23 passed every stage check (setup +17.4 ps at SS, hold +9.5 ps at FF), and its
+sign-off run (signoff-34) timed both modes with the new constraints at setup +17.4 ps
+and hold +9.5 ps, but failed, because the scan stage had given a scan_en port buffer
+and its output net one name, which the netlist checks could not read. The names are
+fixed in the latest commit, whose partition is not yet rebuilt. The top has not been
+laid out on this change.
 Unless a row or paragraph names this change, the figures below come from the earlier
 runs that they name, on the RTL and constraints before it.
 
@@ -102,7 +105,7 @@ and the testbench figures from commit 195ac95.
 
 | level | outline | SRAMs | picture |
 |---|---|---|---|
-| fqa_lane_pair | 116.64 x 99.90 um | 8 fakeregfile_128x64, 2 fakeregfile_64x64 | [routed](runs/pictures/fqa_lane_pair_routed.png) (route-13), [placed](runs/pictures/fqa_lane_pair_placed.png) (route-2) |
+| fqa_lane_pair | 116.64 x 99.90 um | 8 fakeregfile_128x64, 2 fakeregfile_64x64 | [routed](runs/pictures/fqa_lane_pair_routed.png) (route-23), [placed](runs/pictures/fqa_lane_pair_placed.png) (route-2) |
 | fqa_top | 584.064 x 115.56 um | 8 fakeregfile_64x64, 4 fqa_lane_pair | [routed](runs/pictures/fqa_top_routed.png) (route-18), [pins](runs/pictures/fqa_top_pins.png) (route-12), [placed](runs/pictures/fqa_top_placed.png) (route-4, 601.344 um wide) |
 
 ## Building and testing
