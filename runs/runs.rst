@@ -849,7 +849,7 @@ that the run did not reach the stage that gives the figure.
      - +17.4
      - 0
      - +9.5 func and shift at FF
-     - 0
-     - 0
+     - not read
+     - drc passed
      - not read
      - `AXI-domain reset, scan enable timing and the capture mask <2026-12-25-axi-reset-and-scan-enable.rst>`__
