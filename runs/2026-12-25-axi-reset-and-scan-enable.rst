@@ -159,7 +159,9 @@ the netlist declared scan_enable_delay_0 as a wire and a cell::
    ERROR equiv  ... final.v:90640: ERROR: Cannot add cell `\scan_enable_delay_0' because a signal with the same name was already created
    FAIL  parasitics  fail SS: 1 of 22944 loaded nets have no or partial parasitics (unrouted or open?): scan_enable_delay_0
 
-and equiv, power, ir and gatesim could not run. The nets now have names of their own
+and rtl, structure, crossings, equiv, power, ir and gatesim could not run. The run
+ended SIGNOFF FAIL with 20 checks passed (mutants, bench, coverage, drc and lvs
+among them) and a cell area of 3,372.5 um2. The nets now have names of their own
 (commit d307c6a), which reruns the partition from its scan stage. runs/signoff.csv was
 not renewed from this run.
 

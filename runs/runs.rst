@@ -845,11 +845,11 @@ that the run did not reach the stage that gives the figure.
      - `AXI-domain reset, scan enable timing and the capture mask <2026-12-25-axi-reset-and-scan-enable.rst>`__
    * - signoff-34
      - fqa_lane_pair
-     - whole sign-off run on route-23 with ``--record``; SIGNOFF FAIL: equiv, power, ir and gatesim could not read the netlist, which declared scan_enable_delay_0 as a wire and a cell, and parasitics missed that net; slack, electrical, clocks and sdc passed
+     - whole sign-off run on route-23 with ``--record``; SIGNOFF FAIL, 20 passed: rtl, structure, crossings, equiv, power, ir and gatesim could not read the netlist, which declared scan_enable_delay_0 as a wire and a cell, and parasitics missed that net; slack, electrical, clocks and sdc passed
      - +17.4
      - 0
      - +9.5 func and shift at FF
      - not read
      - drc passed
-     - not read
+     - 3,372.5
      - `AXI-domain reset, scan enable timing and the capture mask <2026-12-25-axi-reset-and-scan-enable.rst>`__
