@@ -39,8 +39,14 @@ report = "build/signoff/fqa_lane_pair/report.json"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
-modes = ["func"]
 reason = "board resets, asserted and released at any time; each has its own two-flop synchronizer"
+
+# shift leaves scan_en free, so the functional paths into each phase are searched there
+[[crossing]]
+scheme = "static"
+from = ["desc_valid", "desc_data", "drain_valid", "drain_queue", "s_axi_*", "u_clock_control.u_rst_sync.q", "u_broadcast_channel.*", "u_pair*.dec_data", "u_pair*.dec_valid", "u_pair*.full_drop", "u_pair*.desc_ready"]
+modes = ["shift"]
+reason = "the phases pulse together only with scan_en at 1, when every scan flop takes SI; a functional path is captured only in a capture cycle, on the one phase that CAPTURE_MASK selects, more than a scan_clk period after the last shift edge, and its source (a register of another phase, or an input that the test program holds from the last shift edge) has not changed since that edge (the specification, sections Scan enable and Shift and capture)"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
