@@ -89,12 +89,15 @@ $(eval $(call stage,scan.odb,$(BUILD)/pdn.odb flow/scan.tcl,flow/scan.tcl))
 $(eval $(call stage,global_place.odb,$(BUILD)/scan.odb flow/global_place.tcl constraints/$(LEVEL)_func.sdc,flow/global_place.tcl))
 $(eval $(call stage,placed.odb,$(BUILD)/global_place.odb flow/detail_place.tcl constraints/$(LEVEL)_func.sdc,flow/detail_place.tcl))
 $(eval $(call stage,chains.odb,$(BUILD)/placed.odb flow/chains.tcl constraints/$(LEVEL)_func.sdc,flow/chains.tcl))
-$(eval $(call stage,cts_slow.odb,$(BUILD)/chains.odb flow/cts.tcl constraints/$(LEVEL)_func.sdc $(wildcard flow/$(LEVEL)/clock_branches.tcl),flow/cts.tcl))
+# a level's own tree and global route stages, where it has them, wrap the common ones
+level_script = $(or $(wildcard flow/$(LEVEL)/$(1).tcl),flow/$(1).tcl)
+level_wrapper = $(if $(wildcard flow/$(LEVEL)/$(1).tcl),flow/$(LEVEL)/$(1).tcl flow/$(LEVEL)/held_nets.tcl)
+$(eval $(call stage,cts_slow.odb,$(BUILD)/chains.odb flow/cts.tcl $(call level_wrapper,cts) constraints/$(LEVEL)_func.sdc $(wildcard flow/$(LEVEL)/clock_branches.tcl),$(call level_script,cts)))
 # a level's own hold stage, where it has one, wraps the common one
 hold_wrapper = $(wildcard flow/$(LEVEL)/hold.tcl flow/$(LEVEL)/held_nets.tcl)
 hold_script = $(or $(wildcard flow/$(LEVEL)/hold.tcl),flow/hold.tcl)
 $(eval $(call stage,cts.odb,$(BUILD)/cts_slow.odb flow/hold.tcl $(hold_wrapper) constraints/$(LEVEL)_func.sdc,$(hold_script)))
-$(eval $(call stage,global_route_slow.odb,$(BUILD)/cts.odb flow/global_route.tcl constraints/$(LEVEL)_func.sdc,flow/global_route.tcl))
+$(eval $(call stage,global_route_slow.odb,$(BUILD)/cts.odb flow/global_route.tcl $(call level_wrapper,global_route) constraints/$(LEVEL)_func.sdc,$(call level_script,global_route)))
 $(eval $(call stage,global_route.odb,$(BUILD)/global_route_slow.odb flow/hold.tcl $(hold_wrapper) constraints/$(LEVEL)_func.sdc,$(hold_script)))
 $(eval $(call stage,routed.odb,$(BUILD)/global_route.odb flow/detail_route.tcl,flow/detail_route.tcl))
 # a level's own post-route script, where it has one, wraps the common one

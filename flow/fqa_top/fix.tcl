@@ -484,20 +484,9 @@ if {[info exists ::env(FIX_DRY)]} {
 
 # slew
 # repaired again on the extracted wires, which the eco stage's repair could only
-# estimate for the buffers that it added. The held output buffers are released for it,
-# as in the eco stage.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    lappend held $inst
-    $inst setDoNotTouch 0
-  }
-}
+# estimate for the buffers that it added
 puts "figure fix_slew_violations_before [sta::max_slew_violation_count]"
 repair_design -slew_margin 30
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
 
 # setup, then hold
 # setup is repaired to fix_setup_margin, since routing the repairs moved setup by up to

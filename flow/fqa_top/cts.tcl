@@ -1,0 +1,2 @@
+source [file dirname [info script]]/held_nets.tcl
+source [file dirname [info script]]/../cts.tcl
