@@ -391,7 +391,9 @@ does not exist yet.
        gate.
      - low
      - The reason names clk and the static mask, and the bound is one clk period.
-     - sign-off func timing report
+     - open: the func sign-off times no path of the mask registers, since OpenSTA passes
+       no rising edge through the test control gate with its enable held at 1; the
+       flow's stages, which free test_mode, time the bound
 
 The same review corrected the S3 loop budget to about 950 ps of logic after OCV and
 uncertainty, and moved the partition's clk and rst_n pins to its south edge, where the

@@ -3,8 +3,8 @@ Runs
 ====
 
 The RTL is frozen from commit 23f2f41 (ten top chains). Every run from route-2 to
-route-19x uses the frozen RTL, and route-20 on the RTL of commit c102c79, whose AXI
-domain's reset is asserted with axi_rst_n.
+route-19x uses the frozen RTL, and every run from route-20 on uses the RTL of commit
+c102c79, whose AXI domain's reset is asserted with axi_rst_n.
 
 Each row is one run of the flow on the level named, with the figures that its
 reports gave. Slack is at SS with 5% OCV and 35 ps of setup uncertainty. A dash means
@@ -853,3 +853,33 @@ that the run did not reach the stage that gives the figure.
      - drc passed
      - 3,372.5
      - `AXI-domain reset, scan enable timing and the capture mask <2026-12-25-axi-reset-and-scan-enable.rst>`__
+   * - route-24
+     - fqa_lane_pair
+     - ``make signoff`` of commit 8b898f5 in the project folder, from the scan stage on (scan_en's port buffers with nets of their own); the same placement, tree and global route as route-23, parted from it in the post-route stage; every stage check met
+     - +11.8 (final stage)
+     - 0
+     - +7.6 at FF (final_fast)
+     - not read
+     - 0 (router)
+     - 3,372.5
+     - `route-24 and signoff-35 <2026-12-26-axi-reset-and-scan-enable-signoff.rst>`__
+   * - signoff-35
+     - fqa_lane_pair
+     - whole sign-off run on route-24 with ``--record``; SIGNOFF PASS, 28 passed; shift's worst setup is scan_en's, +3,895 ps at SS
+     - +11.8
+     - 0
+     - +7.6 func and shift at FF
+     - 0
+     - 0
+     - 3,372.5
+     - `route-24 and signoff-35 <2026-12-26-axi-reset-and-scan-enable-signoff.rst>`__
+   * - route-24a
+     - fqa_top
+     - commit 6410e81 in a second checkout at 8 threads, on route-23's partition views, up to the tree stage; crossings on its chain database failed with 1,222 unlisted crossings in shift, then passed with the new entries; the tree stage stopped on RSZ-3006 at a held output buffer, then passed with the release (commit 8b898f5); stopped there, since route-24's partition differs from route-23's
+     - +19.9 (tree stage)
+     - 0
+     - +10.0 at SS (tree stage)
+     - not reached
+     - not reached
+     - not read
+     - `route-24 and signoff-35 <2026-12-26-axi-reset-and-scan-enable-signoff.rst>`__
