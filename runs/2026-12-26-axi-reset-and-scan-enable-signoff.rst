@@ -130,18 +130,25 @@ its sign-off, with the func constraints as sign-off reads them::
    Path Group: unconstrained
 
 The mask registers sit behind the test control gate (ICGx1), whose enable is
-!test_mode. The cell's Liberty gives GCLK's rising edge only in its arc without a
-condition, beside two arcs of falling edges conditioned on ENA and SE. With the enable
-held at 1 by case analysis, OpenSTA passes no rising edge through the gate, which fits
-the arc without a condition being set aside once a conditioned arc is known to hold. The pin still shows clk as its clock, so no check
-names the register as unclocked, but nothing into or out of it is timed: neither the
-bound of the exception nor the registers' own setup and hold from the register file.
-The flow's stages, which free test_mode, time the same paths against scan_clk (+1,005.6
-ps against the 1,176 ps bound at the top's global route). A generated clock at the
-gate's output gave the paths, but its clock starts at the gate without the clock
-tree's latency ahead of it (about 0.6 ns at SS), which makes hold optimistic. One
-defined from the gate's clock pin did not finish in 10 minutes. So the func sign-off cannot yet show
-these paths bounded, and the exception's bound stands only in the flow's stages.
+!test_mode. With test_mode freed and only the clk mux's select held, the same session
+timed them: capture_mask[3]/D at +730.4 ps against clk, and the path to phase 0's
+capture gate at +1,025.4 ps against the bound. Holding the gate's enable at 1 alone
+removed the paths again. So OpenSTA passes no rising edge through this gate once its
+enable is constant. The cell's Liberty gives GCLK's rising edge only in its arc without
+a condition, beside falling-edge arcs conditioned on ENA and SE. The clock pins still
+show clk as their clock, so no check names the registers as unclocked, but nothing into
+or out of them is timed in func mode: neither the exception's bound nor the registers'
+own setup and hold from the register file. The flow's stages, which free test_mode,
+time the same paths against scan_clk (+1,005.6 ps against the 1,176 ps bound at the
+top's global route).
+
+A generated clock at the gate's output gave the paths, but its clock starts at the
+gate without the clock tree's latency ahead of it (about 0.6 ns at SS), which makes
+hold optimistic. One defined from the gate's clock pin did not finish in 10 minutes.
+The func sign-off therefore cannot yet show these paths bounded. A mend either keeps
+the gate's enable free of the func constants, which means holding test_mode's other
+loads instead of its port, or replaces the gate by a register enable in the RTL.
+Either changes every stage of the top.
 
 Not done
 ========
@@ -149,8 +156,8 @@ Not done
 - The top of this change has not reached sign-off, so the AXI outputs' new path from
   axi_rst_n and scan_en's figures at the top (flat timing, per phase) are still to be
   read.
-- The capture-mask paths are not timed by the func sign-off (above). Mending it changes
-  the func constraints or the RTL, and with them every stage of the top.
+- The capture-mask paths are not timed by the func sign-off (above), and no mend has
+  been made.
 - The difference between route-23 and route-24 in the partition's post-route stage was
   not looked for.
 - No simulation drives scan_en in a scan_clk period without a rising edge.
