@@ -4,11 +4,11 @@ Route-24 and signoff-35 on the AXI-reset change
 
 The change of commit c102c79 and the constraints that followed it (the AXI domain's
 reset asserted with axi_rst_n, scan_en timed in shift, the capture mask's exception)
-are laid out here by one ``make signoff``. The partition was rebuilt from its scan stage
-(route-24) and signed off, and the top was built from synthesis on it. A trial in a
-second checkout found two faults ahead of the top's sign-off, and both were mended
-before the top reached them. A probe of the routed top then showed that the func
-sign-off does not time the capture mask.
+are laid out here by one ``make signoff``. The partition was rebuilt from its scan
+stage (route-24) and signed off, and the top was built on it up to its last repair
+stage. A trial in a second checkout found two faults ahead of the top's sign-off, and
+both were mended before the top reached them. A probe of the routed top then showed
+that the func sign-off does not time the capture mask.
 
 Partition
 =========
@@ -107,15 +107,22 @@ route-24's partition views (route-24). Its stages read::
    figure eco_hold_ps -2.2
    figure eco_slew_violations 0
 
-@@FIX
+The last repair stage then read, after its repair round::
+
+   figure fix_repair_cells_added 607
+   figure fix_repair_nets_routed 1928
+   figure fix_setup_routed_slow_ps 9.5
+   figure fix_hold_routed_fast_ps -20.2
+
+Its hold round was still running when this record was written, and the stage, the
+final stages and the top's sign-off had not ended.
 
 Sign-off
 ========
 
-The top was not signed off on this change before this record was written, so its
-sign-off, flat timing, the scan shift with routed delays, the boundary comparison,
-the phase arrivals, the routed checks and the IR drop of the routed top were not run
-on it.
+The top's sign-off, flat timing, the scan shift with routed delays, the boundary
+comparison, the phase arrivals, the routed checks and the IR drop of the routed top
+were therefore not run on this change.
 
 Capture mask in func mode
 =========================

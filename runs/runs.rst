@@ -883,3 +883,13 @@ that the run did not reach the stage that gives the figure.
      - not reached
      - not read
      - `route-24 and signoff-35 <2026-12-26-axi-reset-and-scan-enable-signoff.rst>`__
+   * - route-24
+     - fqa_top
+     - ``make signoff`` of commit 8b898f5 in the project folder, from synthesis on route-24's partition; post-route stage met setup and slew (hold -2.2 ps, which the last stage repairs); the last repair stage read hold -20.2 ps at FF after its repair round and was still running at the landing
+     - +9.5 (last stage, after its repair round)
+     - not read
+     - -20.2 at FF (last stage, after its repair round)
+     - not read
+     - 0 (router, post-route stage)
+     - not read
+     - `route-24 and signoff-35 <2026-12-26-axi-reset-and-scan-enable-signoff.rst>`__

@@ -16,10 +16,15 @@ failing test: the AXI domain's reset is asserted as axi_rst_n falls, so that the
 readies and valids are low at every aclk edge of the reset (review row C18). Shift
 times scan_en as a scan port at both levels (C19), and the capture-mask exception
 states its own clock and bound (C20). `make signoff SIGNOFF_FLAGS=--record` ran on
-commit 8b898f5 in the project folder (route-24). It rebuilt the partition from its
-scan stage, and the partition is signed off on this change: signoff-35 gave SIGNOFF
-PASS with 28 checks passed, setup +11.8 ps at SS and hold +7.6 ps at FF in func and
-shift. The same run built the top from synthesis on that partition, and its post-route repair met setup (+12.1 ps at SS) and slew; @@TOPSTAGE when this commit landed, so the top has no layout or sign-off on this change yet, and the run's project checks that need the top had not run.
+commit 8b898f5 in the project folder (route-24). It rebuilt the partition from its scan
+stage, and the partition is signed off on this change: signoff-35 gave SIGNOFF PASS
+with 28 checks passed, setup +11.8 ps at SS and hold +7.6 ps at FF in func and shift.
+The same run built the top from synthesis on that partition. Its post-route stage met
+setup (+12.1 ps at SS) and slew, and its last repair stage, which mends hold at FF
+(-20.2 ps on routed wires after its repair round), was still running when this commit
+landed. So the top has no layout or sign-off on this change, and the run's checks that
+need the top did not run. The func sign-off also cannot time the capture-mask paths yet
+(see Open items).
 The change and its runs are recorded in
 [runs/2026-12-25-axi-reset-and-scan-enable.rst](runs/2026-12-25-axi-reset-and-scan-enable.rst)
 and [runs/2026-12-26-axi-reset-and-scan-enable-signoff.rst](runs/2026-12-26-axi-reset-and-scan-enable-signoff.rst).
