@@ -25,6 +25,7 @@ setup (+12.1 ps at SS) and slew, and its last repair stage, which mends hold at 
 landed. So the top has no layout or sign-off on this change, and the run's checks that
 need the top did not run. The func sign-off also cannot time the capture-mask paths yet
 (see Open items).
+
 The change and its runs are recorded in
 [runs/2026-12-25-axi-reset-and-scan-enable.rst](runs/2026-12-25-axi-reset-and-scan-enable.rst)
 and [runs/2026-12-26-axi-reset-and-scan-enable-signoff.rst](runs/2026-12-26-axi-reset-and-scan-enable-signoff.rst).
@@ -127,8 +128,9 @@ with it, for the failing testbench run axi_reset_outputs (review row C18).
 ## Open items
 
 Every item that a check misses stands in `signoff/pending` with its figure and cause,
-the command's checks as `LEVEL:check` and the project's own checks by name. None stands: the partition passes, and the top has not reached sign-off on this change.
-Left open, without a failing check:
+the command's checks as `LEVEL:check` and the project's own checks by name. None
+stands: the partition passes, and the top has not reached sign-off on this change. Left
+open, without a failing check:
 
 - The top has no layout or sign-off on this change yet, so nothing shows at sign-off
   the AXI outputs' new path from axi_rst_n or scan_en's timing at the top, for which
@@ -140,7 +142,6 @@ Left open, without a failing check:
   Only the flow's stages, which free test_mode, time the bound (+1,005.6 ps against
   1,176 ps at route-24's global route). Mending it changes the func constraints or the
   RTL, and with them every stage of the top ([record](runs/2026-12-26-axi-reset-and-scan-enable-signoff.rst)).
-
 - A single 4 ns window after one scan_clk edge cannot clear all four phases, so
   scan_en may change only in a scan_clk period without a rising edge (the
   specification, section Scan enable). The per-phase checks cover that window by the
@@ -162,7 +163,9 @@ Left open, without a failing check:
   the worst paths of the repaired endpoints did not cover those nets, and taking every
   wire off its net during the repairs changed the repairs' timing (324 hold buffers
   against 109). Neither is in the flow.
-- Sign-off read the top's shift hold at FF at +5.9 ps on route-18 (signoff-31), under the 6 ps that the flow's targets set for func. The fix stage checks shift hold at SS only.
+- Sign-off read the top's shift hold at FF at +5.9 ps on route-18 (signoff-31), under
+  the 6 ps that the flow's targets set for func. The fix stage checks shift hold at SS
+  only.
 - The top's two global-route databases of route-13 and route-13b differ in bytes,
   though their DEFs, guides and pin access are equal and so is the routed database that
   follows. The difference is not found.
