@@ -114,7 +114,15 @@ The last repair stage then read, after its repair round::
    figure fix_setup_routed_slow_ps 9.5
    figure fix_hold_routed_fast_ps -20.2
 
-Its hold round was still running when this record was written, and the stage, the
+Its hold round added 30 cells and routed 196 nets, 40 of them unchanged nets whose
+wires its hold repair had destroyed (desc_data[192] and 39 more, as in route-16 to
+route-18)::
+
+   figure fix_hold_cells_added 30
+   figure fix_hold_nets_routed 196
+   figure fix_hold_nets_unchanged_without_wires 40 {desc_data[192]} {desc_data[194]} ...
+
+It was still routing them when this record was written, so the stage's checks, the
 final stages and the top's sign-off had not ended.
 
 Sign-off
