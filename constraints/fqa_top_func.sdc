@@ -98,9 +98,11 @@ set_false_path -setup -to [get_ports scan_out*]
 
 # capture mask
 # the mask register is clocked by clk through the test control gate and feeds the
-# capture gates' enables on scan_clk. It is written only with test_mode at 0 and
-# scan_clk idle, so it is static wherever scan_clk samples it. The bound keeps the path
-# within one clk period of the write.
+# capture gates' enables on scan_clk. The gate opens only for a clk-domain reset or a
+# TEST_CONTROL write, so with test_mode held at 0 clk reaches the register and these
+# paths are timed. It is written only with test_mode at 0 and scan_clk idle, so it is
+# static wherever scan_clk samples it. The bound keeps the path within one clk period
+# of the write.
 set_max_delay 1176 -ignore_clock_latency -from [get_pins {u_regfile.capture_mask*/CLK}] \
   -to [get_pins {u_clock_control.g_phase*.u_capture_gate.u_cell/ENA}]
 set_false_path -hold -from [get_pins {u_regfile.capture_mask*/CLK}] \

@@ -815,9 +815,11 @@ Frozen test control
 
 The stagger tap and the 4-bit capture mask (TEST_CONTROL, fields STAGGER_TAP and
 CAPTURE_MASK) are kept out of the chains. Their clock passes through a clock gate
-whose enable is !test_mode and whose test enable is tied low, so that neither a write
-nor a reset can change them while test_mode is 1. Without this, shifting could
-overwrite the tap and make p1 and p3 glitch.
+whose enable is !test_mode & (reset | write of TEST_CONTROL) and whose test enable is
+tied low, so that neither a write nor a reset can change them while test_mode is 1.
+Without this, shifting could overwrite the tap and make p1 and p3 glitch. Because the
+enable is not a constant in func mode, the func timing mode carries clk through the
+gate and times the paths from the mask to the capture gates.
 
 Shift and capture
 -----------------

@@ -375,10 +375,11 @@ module fqa_regfile
     assign quantum_shadow[queue] = quantum;
   end
 
-  // test control, frozen in test mode
+  // test control, frozen in test mode: the gate opens only for a reset or a write, and
+  // never while test_mode is 1
   fqa_clock_gate u_test_gate (
     .clk         (clk),
-    .enable      (!test_mode),
+    .enable      (!test_mode && (rst || test_write)),
     .test_enable (1'b0),
     .gated_clk   (test_clock)
   );

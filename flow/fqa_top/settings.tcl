@@ -100,13 +100,6 @@ set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 set macro_watts [dict create fakeregfile_64x64 1.2e-3]
 set input_activity 0.5
 
-# constraints check
-# OpenSTA passes no rising edge through a clock gate whose enable is held at 1, so the
-# capture mask behind the frozen-register gate has no arrival in func mode and the capture
-# gates' enables look unconstrained. The flow's stages, which free test_mode, time them
-# against scan_clk, and func sign-off does not time them at all.
-set untimed_endpoints {u_clock_control.g_phase*.u_capture_gate.u_cell/ENA}
-
 # floorplan check
 set utilization_limits {0.30 0.58}
 set max_supply_layer M9
