@@ -3,8 +3,10 @@ Runs
 ====
 
 The RTL is frozen from commit 23f2f41 (ten top chains). Every run from route-2 to
-route-19x uses the frozen RTL, and every run from route-20 on uses the RTL of commit
-c102c79, whose AXI domain's reset is asserted with axi_rst_n.
+route-19x uses the frozen RTL. Every run from route-20 to route-24a uses the RTL of
+commit c102c79, whose AXI domain's reset is asserted with axi_rst_n, and every run from
+route-25 on that of commit 506417c, whose test control gate opens only for a reset or a
+TEST_CONTROL write. The partition's RTL is the same in all three.
 
 Each row is one run of the flow on the level named, with the figures that its
 reports gave. Slack is at SS with 5% OCV and 35 ps of setup uncertainty. A dash means

@@ -112,9 +112,12 @@ block's chain definitions to the top's views.
 
 The RTL is frozen from commit 23f2f41, whose change set TOP_CHAINS to 10 for chains of
 balanced length. A later RTL change needs a reason from a report, a review or a
-failing test, and is recorded in `runs/`. One has followed: commit c102c79 asserts the
+failing test, and is recorded in `runs/`. Two have followed. Commit c102c79 asserts the
 AXI-domain reset with axi_rst_n (fqa_reset_sync) and gates the AXI readies and valids
-with it, for the failing testbench run axi_reset_outputs (review row C18).
+with it, for the failing testbench run axi_reset_outputs (review row C18). Commit
+506417c opens the test control gate only for a clk-domain reset or a TEST_CONTROL
+write, and never in test mode, for a timing report in which func mode timed no path of
+the capture-mask registers (review row C20).
 
 ## Documents
 
