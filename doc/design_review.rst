@@ -388,12 +388,16 @@ does not exist yet.
    * - C20
      - The capture-mask exception gave the mask register's clock as aclk and its bound
        as one aclk period, where the register runs on clk through the test control
-       gate.
+       gate. The func sign-off timed no path into or out of the mask registers: the
+       gate's enable was !test_mode, which func mode holds at 1, and OpenSTA passes no
+       rising edge through a clock gate whose enable is a constant.
      - low
-     - The reason names clk and the static mask, and the bound is one clk period.
-     - open: the func sign-off times no path of the mask registers, since OpenSTA passes
-       no rising edge through the test control gate with its enable held at 1; the
-       flow's stages, which free test_mode, time the bound
+     - The reason names clk and the static mask, and the bound is one clk period. The
+       test control gate opens only for a clk-domain reset or a TEST_CONTROL write,
+       and never while test_mode is 1, so its enable is not a constant in func mode.
+     - func sign-off at the top (signoff-37): the four paths from the mask registers
+       to the capture gates at +1,005.8 ps or more against the 1,176 ps bound at SS,
+       and the registers' own setup and hold from the register file
 
 The same review corrected the S3 loop budget to about 950 ps of logic after OCV and
 uncertainty, and moved the partition's clk and rst_n pins to its south edge, where the

@@ -887,7 +887,7 @@ that the run did not reach the stage that gives the figure.
      - `route-24 and signoff-35 <2026-12-26-axi-reset-and-scan-enable-signoff.rst>`__
    * - route-24
      - fqa_top
-     - ``make signoff`` of commit 8b898f5 in the project folder, from synthesis on route-24's partition; post-route stage met setup and slew (hold -2.2 ps, which the last stage repairs); the last repair stage read hold -20.2 ps at FF after its repair round and was still running at the landing
+     - ``make signoff`` of commit 8b898f5 in the project folder, from synthesis on route-24's partition; post-route stage met setup and slew (hold -2.2 ps, which the last stage repairs); the last repair stage read hold -20.2 ps at FF after its repair round and was stopped in its hold round by the end of the session; not signed off, since commit 506417c changed the top's RTL
      - +9.5 (last stage, after its repair round)
      - not read
      - -20.2 at FF (last stage, after its repair round)
@@ -895,3 +895,33 @@ that the run did not reach the stage that gives the figure.
      - 0 (router, post-route stage)
      - not read
      - `route-24 and signoff-35 <2026-12-26-axi-reset-and-scan-enable-signoff.rst>`__
+   * - route-25
+     - fqa_top
+     - ``make signoff`` of commit 506417c in the project folder at 8 threads, from synthesis on route-24's partition; global route -10.5 ps before the post-route stage, which routed every net again for 7 slew violations and met setup (+10.5 ps); the last repair stage added 302 and 131 cells in its two rounds, 0 router violations; final stage met both targets
+     - +7.2
+     - 0
+     - +7.2 at FF
+     - 0
+     - 0
+     - 4,271.3
+     - `route-25 and signoff-36/37 <2026-12-26-capture-mask-clock.rst>`__
+   * - signoff-36
+     - fqa_lane_pair
+     - whole sign-off run on route-24 with ``--record`` (same ``make signoff`` as route-25); SIGNOFF PASS, 28 passed, the figures of signoff-35
+     - +11.8
+     - 0
+     - +7.6 func and shift at FF
+     - 0
+     - 0
+     - 3,372.5
+     - `route-25 and signoff-36/37 <2026-12-26-capture-mask-clock.rst>`__
+   * - signoff-37
+     - fqa_top
+     - whole sign-off run on route-25 with ``--record``; SIGNOFF PASS, 29 passed; the capture-mask paths timed in func (+1,005.8 ps against their 1,176 ps bound at SS); shift setup +408.3 ps at SS, scan_en's worst +4,259.6 ps
+     - +7.2
+     - 0
+     - +7.2 func at FF, +8.6 shift at FF
+     - 0
+     - 0
+     - 4,271.3
+     - `route-25 and signoff-36/37 <2026-12-26-capture-mask-clock.rst>`__

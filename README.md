@@ -11,27 +11,26 @@ counters, an AXI4-Lite register file and clock, reset and scan control. The bloc
 
 ![fqa_top routed](runs/pictures/fqa_top_routed.png)
 
-The RTL and constraints of this commit carry one change after the RTL freeze, for a
-failing test: the AXI domain's reset is asserted as axi_rst_n falls, so that the AXI
-readies and valids are low at every aclk edge of the reset (review row C18). Shift
-times scan_en as a scan port at both levels (C19), and the capture-mask exception
-states its own clock and bound (C20). `make signoff SIGNOFF_FLAGS=--record` ran on
-commit 8b898f5 in the project folder (route-24). It rebuilt the partition from its scan
-stage, and the partition is signed off on this change: signoff-35 gave SIGNOFF PASS
-with 28 checks passed, setup +11.8 ps at SS and hold +7.6 ps at FF in func and shift.
-The same run built the top from synthesis on that partition. Its post-route stage met
-setup (+12.1 ps at SS) and slew, and its last repair stage, which mends hold at FF
-(-20.2 ps on routed wires after its repair round), was still running when this commit
-landed. So the top has no layout or sign-off on this change, and the run's checks that
-need the top did not run. The func sign-off also cannot time the capture-mask paths yet
-(see Open items).
+The RTL and constraints of this commit carry two changes after the RTL freeze. The
+AXI domain's reset is asserted as axi_rst_n falls, so that the AXI readies and valids
+are low at every aclk edge of the reset (review row C18), and the test control gate
+opens only for a reset or a TEST_CONTROL write, so that func mode times the
+capture-mask registers (C20). Shift times scan_en as a scan port at both levels (C19),
+and the capture-mask exception states its own clock and bound. `make signoff
+SIGNOFF_FLAGS=--record` ran on commit 506417c in the project folder (route-25). It
+rebuilt the top from synthesis on route-24's partition, which its inputs left as it
+was. Both levels are signed off on this change: signoff-36 (partition) gave SIGNOFF
+PASS with 28 checks passed, setup +11.8 ps at SS and hold +7.6 ps at FF, and
+signoff-37 (top) gave SIGNOFF PASS with 29 checks passed, setup +7.2 ps at SS and hold
++7.2 ps at FF.
 
-The change and its runs are recorded in
-[runs/2026-12-25-axi-reset-and-scan-enable.rst](runs/2026-12-25-axi-reset-and-scan-enable.rst)
-and [runs/2026-12-26-axi-reset-and-scan-enable-signoff.rst](runs/2026-12-26-axi-reset-and-scan-enable-signoff.rst).
-Rows of the table below that name route-24 or signoff-35 come from that run. The
-others come from the runs that they name, on the RTL and constraints before the
-change.
+The changes and their runs are recorded in
+[runs/2026-12-25-axi-reset-and-scan-enable.rst](runs/2026-12-25-axi-reset-and-scan-enable.rst),
+[runs/2026-12-26-axi-reset-and-scan-enable-signoff.rst](runs/2026-12-26-axi-reset-and-scan-enable-signoff.rst)
+and [runs/2026-12-26-capture-mask-clock.rst](runs/2026-12-26-capture-mask-clock.rst).
+Rows of the table below that name route-24, route-25, signoff-35, signoff-36 or
+signoff-37 come from those runs. The others come from the runs that they name, on the
+RTL and constraints before the changes.
 
 Release 1.0 is commit 8e5e7d9, the frozen RTL of commit 23f2f41. One `make signoff` of
 it from a clean checkout gave SIGNOFF PASS at both levels (signoff-17 and signoff-18)
@@ -46,31 +45,31 @@ repeat (see Open items), and no later release has been made.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| clock | 1.176 ns at SS, 35 ps setup and 10 ps hold uncertainty, 5% OCV | partition: setup +11.8 ps at SS and hold +7.6 ps at FF in func and shift, shift setup +3,895 ps at SS (scan_en to an SE pin); top before this change: func setup +9.1 ps at SS, hold +8.8 ps at FF in both modes, shift setup +407.0 ps at SS (signoff-18); flat timing before this change: func setup +8.4 ps at SS, func hold +6.1 ps at FF, shift hold +8.8 ps at FF (route-12) | signoff-35 (partition, route-24); signoff-18 and make flat-timing (route-12, release 1.0) | met in the partition; the top not yet measured on this change |
-| throughput | 1 decision per cycle per lane | 1.0 in every lane (workload run) | signoff-35 (bench) | met on RTL |
+| clock | 1.176 ns at SS, 35 ps setup and 10 ps hold uncertainty, 5% OCV | partition: setup +11.8 ps at SS and hold +7.6 ps at FF in func and shift, shift setup +3,895 ps at SS (scan_en to an SE pin); top: func setup +7.2 ps at SS, hold +7.2 ps at FF in func and +8.6 ps in shift, shift setup +408.3 ps at SS (rst_n to its synchronizer); flat timing: func setup +11.1 ps at SS, func hold +0.8 ps at FF (desc_valid[1] into partition 0), shift hold +7.6 ps at FF | signoff-36 (partition, route-24), signoff-37 (top, route-25), make flat-timing (route-25) | met |
+| throughput | 1 decision per cycle per lane | 1.0 in every lane (workload run) | signoff-36 and signoff-37 (bench) | met on RTL |
 | admission latency | at most 7 cycles | 6 cycles (decision at the port from edge a+5) | testbench, every run | met on RTL |
 | round broadcast | all eight copies within 5 cycles | written at edge 5 after the report's acceptance | testbench, drain run | met on RTL |
-| cells | about 98,000 (21,000 a partition, 14,000 top) | this commit: 19,489 synthesized a partition and 26,571 top, 104,527 in all; placed 22,366 a partition (signoff-35) and 31,838 top (route-12) | synthesis, routed databases | recorded |
+| cells | about 98,000 (21,000 a partition, 14,000 top) | this commit: 19,489 synthesized a partition and 26,694 top, 104,650 in all; placed 22,366 a partition (route-24) and 31,736 top (route-25), 121,200 in all | synthesis, make check-routed | recorded |
 | SRAM macros | 48 | 48 (WAYS 4) | synthesis | met |
-| SLVT share | at most 25% of cells | 10.6% (partition), 8.7% (top), routed (route-12) | make check-routed | met |
-| partition utilization | 53% | 52.95% of the core, routed (signoff-35) | signoff-35 | met |
+| SLVT share | at most 25% of cells | 10.6% (partition, route-24), 7.6% (top, route-25), routed | make check-routed | met |
+| partition utilization | 53% | 52.95% of the core, routed (signoff-36) | signoff-36 | met |
 | channels | at most 10 um | 8.64 um | floorplan | met |
-| outline | 5:1 strip; at most 11,660 um2 (partition) and 67,500 um2 (top) | partition 116.64 x 99.90 um, 11,652 um2 (signoff-35); top 584.064 x 115.56 um (5.05:1), 67,494 um2 (signoff-18) | signoff | met |
-| routing layers | partitions M1-M6, top M1-M7, M8-M9 grid only | partition within M2-M6, 0 router violations (signoff-35); top within M2-M7, 0 router violations (signoff-18) | signoff | met |
+| outline | 5:1 strip; at most 11,660 um2 (partition) and 67,500 um2 (top) | partition 116.64 x 99.90 um, 11,652 um2 (signoff-36); top 584.064 x 115.56 um (5.05:1), 67,494 um2 (signoff-37) | signoff | met |
+| routing layers | partitions M1-M6, top M1-M7, M8-M9 grid only | partition within M2-M6, 0 router violations (signoff-36); top within M2-M7, 0 router violations (signoff-37) | signoff | met |
 | static IR drop | 3% at 1.25 times the heavier load | partition at 1x, func workload: 0.31% (VDD) / 0.28% (VSS) against its 0.6% share (signoff-35); before this change, top 0.78% against 1.8% (signoff-18, sign-off's own check), 1.31% / 1.31% fed from the bumps; the block, levels added at 1.25 times the heavier (func) load: 2.03% / 2.00% against 3%; shift 0.06% / 0.05% (partition) and 0.14% / 0.19% (top) at 1x (route-12) | signoff-35, signoff-18, make ir-routed (route-12) | met (estimates: SRAM power from the specification) |
-| port budgets | 530 ps, 590 ps, 470 ps, 1,100 ps, 4 ns | sign-off's sdc check passes at both levels (signoff-35, and early at the top, CI of commit 8b898f5); scan_en is timed in shift against the phase of every SE pin and capture gate that it reaches, worst setup +3,895 ps at SS in the partition; scan_en at the top and its arrival spread per phase (flat timing) not yet measured | signoff, make flat-timing | met in the partition; the top not yet measured on this change |
-| hold, lockup latches, hold buffers, chain balance | both modes and corners, under 8%, within 10% | hold +7.6 ps (partition) at FF in both modes (signoff-35); top +8.8 ps at FF in both modes before this change (signoff-18); hold buffers 4.8% (partition) and 5.1% (top), the block's 42 chains of 454 to 456 flops, 0.4% off the mean (route-12); no chain crosses a phase, so no lockup latch | signoff, make check-routed | met (the top before this change) |
+| port budgets | 530 ps, 590 ps, 470 ps, 1,100 ps, 4 ns | sign-off's sdc check passes at both levels (signoff-36, signoff-37); scan_en is timed in shift against the phase of every SE pin and capture gate that it reaches: worst setup +3,895 ps at SS in the partition, +4,259.6 ps at SS to the top's SE pins and +5,268.1 ps to a capture gate, hold +28.7 ps at FF at the top; flat timing per phase at SS: setup to SE pins +3,295.0 to +3,647.0 ps, hold +89.6 to +515.9 ps, arrival spread 2,165.2 ps (p0), 6,296.3 ps (p1), 2,424.9 ps (p2) and 6,599.4 ps (p3) | signoff-36, signoff-37, make flat-timing (route-25) | met |
+| hold, lockup latches, hold buffers, chain balance | both modes and corners, under 8%, within 10% | hold +7.6 ps (partition) at FF in both modes (signoff-36); top +7.2 ps in func and +8.6 ps in shift at FF (signoff-37); hold buffers 4.7% (partition) and 5.4% (top), the block's 42 chains of 454 to 455 flops, 0.2% off the mean (route-25); no chain crosses a phase, so no lockup latch | signoff, make check-routed | met |
 | scan shift | every chain shifts | the partition's 8 chains with route-24's cell and wire delays at SS and FF, and a flop clocked a quarter period late fails as it must; before this change, the block's 42 chains shift a random pattern with random functional inputs, each driven and strobed against its own phase, without delays and with route-12's delays at SS and FF | make scan-shift-timed-pair, make scan-shift and make scan-shift-timed (route-12) | met (the top before this change) |
 | pins | descriptors north over their lanes, decisions and drain south, clk south middle, AXI and scan west | every group on its edge and lane in the top's abstract, 1,123 pins (route-12) | make check-pins | met (before this change) |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | partition: 100% lines and branches, 29 of 30 and 20 of 20 mutants (signoff-35); top: 100% lines and 99.6% branches, 30 of 30 and 20 of 20 mutants (CI, commit 8b898f5) | signoff | met |
-| control outputs after reset | none unknown | none unknown from the eighth cycle (Icarus, four-state) | make check-fourstate (CI, commit 8b898f5) | met on RTL |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | partition: 100% lines and branches, 29 of 30 and 20 of 20 mutants (signoff-36); top: 100% lines and 99.18% branches, 30 of 30 and 20 of 20 mutants (signoff-37) | signoff | met |
+| control outputs after reset | none unknown | none unknown from the eighth cycle (Icarus, four-state) | make check-fourstate (CI, commit 506417c) | met on RTL |
 
 ## Layout
 
 | level | outline | SRAMs | picture |
 |---|---|---|---|
 | fqa_lane_pair | 116.64 x 99.90 um | 8 fakeregfile_128x64, 2 fakeregfile_64x64 | [routed](runs/pictures/fqa_lane_pair_routed.png) (route-24), [placed](runs/pictures/fqa_lane_pair_placed.png) (route-2) |
-| fqa_top | 584.064 x 115.56 um | 8 fakeregfile_64x64, 4 fqa_lane_pair | [routed](runs/pictures/fqa_top_routed.png) (route-18), [pins](runs/pictures/fqa_top_pins.png) (route-12), [placed](runs/pictures/fqa_top_placed.png) (route-4, 601.344 um wide) |
+| fqa_top | 584.064 x 115.56 um | 8 fakeregfile_64x64, 4 fqa_lane_pair | [routed](runs/pictures/fqa_top_routed.png) (route-25), [pins](runs/pictures/fqa_top_pins.png) (route-12), [placed](runs/pictures/fqa_top_placed.png) (route-4, 601.344 um wide) |
 
 ## Building and testing
 
@@ -132,19 +131,22 @@ the capture-mask registers (review row C20).
 
 Every item that a check misses stands in `signoff/pending` with its figure and cause,
 the command's checks as `LEVEL:check` and the project's own checks by name. None
-stands: the partition passes, and the top has not reached sign-off on this change. Left
-open, without a failing check:
+stands: both levels pass. Left open, without a failing check:
 
-- The top has no layout or sign-off on this change yet, so nothing shows at sign-off
-  the AXI outputs' new path from axi_rst_n or scan_en's timing at the top, for which
-  flat timing reports each phase's setup, hold and arrival spread.
-- The func sign-off times no path of the capture-mask registers, so it cannot show the
-  capture-mask exception's bound applied (review row C20). The registers sit behind the
-  test control gate, whose enable func mode holds at 1, and OpenSTA then passes no
-  rising edge through the gate. Their clock pins still show clk, so no check fails.
-  Only the flow's stages, which free test_mode, time the bound (+1,005.6 ps against
-  1,176 ps at route-24's global route). Mending it changes the func constraints or the
-  RTL, and with them every stage of the top ([record](runs/2026-12-26-axi-reset-and-scan-enable-signoff.rst)).
+- Sign-off times no path from the axi_rst_n pin through the AXI reset synchronizer's
+  asynchronous clear to the five AXI outputs that it gates, since OpenSTA leaves the
+  preset and clear arcs off by default. A probe with those arcs on timed them at
+  +949.1 ps or more against the outputs' 1,100 ps budget on route-25 (SS), but no
+  check of the project runs it ([record](runs/2026-12-26-capture-mask-clock.rst)).
+- Flat timing reads the top's func hold at FF at +0.8 ps, at desc_valid[1] into
+  partition 0's lane 1 (route-25), where sign-off, on the partition's timing views,
+  reads +7.2 ps at the worst input. Both pass; the margin of the flat figure is thin.
+- The top's last repair stage times both corners in one session and read hold at FF
+  at -11.9 ps after its hold round, where the final stage, timing each corner alone as
+  sign-off does, read +7.2 ps. The difference was not traced.
+- With the test control gate clocking its registers only for a reset or a write, the
+  register's hold branch in the RTL (the `else` of `if (test_write)`) cannot be
+  reached, and branch coverage at the top is 99.18% (242 of 244).
 - A single 4 ns window after one scan_clk edge cannot clear all four phases, so
   scan_en may change only in a scan_clk period without a rising edge (the
   specification, section Scan enable). The per-phase checks cover that window by the
@@ -161,14 +163,14 @@ open, without a failing check:
   and global route were the same and only two net names at the scan_en port differed.
   The cause was not looked for.
 - Release 1.0 is not rebuilt by its own commit. The top's last repair stage destroys the
-  wires of unchanged nets in its hold repair, a different set from run to run, so its
-  hold round does not repeat ([record](runs/2026-12-25-top-fix-repeat.rst)). Rerouting
+  wires of unchanged nets in its hold repair (51 on route-25), a different set from run
+  to run, so its hold round does not repeat ([record](runs/2026-12-25-top-fix-repeat.rst)). Rerouting
   the worst paths of the repaired endpoints did not cover those nets, and taking every
   wire off its net during the repairs changed the repairs' timing (324 hold buffers
   against 109). Neither is in the flow.
-- Sign-off read the top's shift hold at FF at +5.9 ps on route-18 (signoff-31), under
-  the 6 ps that the flow's targets set for func. The fix stage checks shift hold at SS
-  only.
+- The fix stage checks shift hold at SS only. Sign-off read the top's shift hold at FF
+  at +8.6 ps on route-25 (signoff-37). On route-18 it read +5.9 ps (signoff-31), under
+  the 6 ps that the flow's targets set for func.
 - The top's two global-route databases of route-13 and route-13b differ in bytes,
   though their DEFs, guides and pin access are equal and so is the routed database that
   follows. The difference is not found.
