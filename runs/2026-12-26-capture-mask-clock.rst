@@ -148,3 +148,15 @@ The steps of the same ``make signoff`` that are the project's own:
   area, 42 chains of 454 to 455 flops.
 - scan-shift: the 42 chains shift a random pattern, and a tied scan input fails as it
   must.
+
+Not done
+========
+
+- The run's steps views-top (the top's timing views), check-pins (which reads them),
+  scan-shift-timed-top-ss and scan-shift-timed-top-ff (the top's chains with route-25's
+  delays, started at 11:07 and 11:11) and ir-routed (started 12:10) were still running
+  when the work landed, and have no result.
+- Sign-off does not time the path from axi_rst_n through the synchronizer's clear to
+  the AXI outputs; only the probe above did.
+- The difference between the last repair stage's hold at FF (-11.9 ps) and the final
+  stage's (+7.2 ps) was not traced.

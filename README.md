@@ -22,7 +22,10 @@ rebuilt the top from synthesis on route-24's partition, which its inputs left as
 was. Both levels are signed off on this change: signoff-36 (partition) gave SIGNOFF
 PASS with 28 checks passed, setup +11.8 ps at SS and hold +7.6 ps at FF, and
 signoff-37 (top) gave SIGNOFF PASS with 29 checks passed, setup +7.2 ps at SS and hold
-+7.2 ps at FF.
++7.2 ps at FF. Of the run's own steps, the top's timing views and the pin check that
+reads them, the top's timed scan shift at SS and FF and the routed IR run were still
+running when this commit landed, so the rows for pins, scan shift and the block's IR
+drop still name earlier runs.
 
 The changes and their runs are recorded in
 [runs/2026-12-25-axi-reset-and-scan-enable.rst](runs/2026-12-25-axi-reset-and-scan-enable.rst),
