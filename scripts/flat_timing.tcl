@@ -389,6 +389,44 @@ puts "figure flat_${mode}_${corner}_setup_ps [format %.1f $setup]"
 puts "figure flat_${mode}_${corner}_hold_ps [format %.1f $hold]"
 puts "figure flat_${mode}_${corner}_unannotated_drivers $unannotated"
 
+# outputs through asynchronous clears
+# OpenSTA leaves preset and clear arcs off, so the main figures above time no path from
+# a reset pin through a register's clear. Here the arcs are turned on, and every path from
+# a port through an asynchronous pin to an output is held to that output's budget. The
+# AXI readies and valids are gated by the AXI reset synchronizer, so each must show one.
+set clear_faults {}
+if {$mode eq "func" && $corner eq "slow"} {
+  set async_pins [all_registers -async_pins]
+  puts "figure flat_${mode}_${corner}_async_pins [llength $async_pins]"
+  set sta_preset_clear_arcs_enabled 1
+  set clear_slack {}
+  if {[llength $async_pins] > 0} {
+    foreach path_end [find_timing_paths -from [all_inputs] -through $async_pins -to [all_outputs] \
+        -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      set output [get_full_name [$path_end pin]]
+      set slack [sta::time_sta_ui [$path_end slack]]
+      set start [get_full_name [lindex [[$path_end path] pins] end]]
+      dict set clear_slack $output $slack
+      puts "figure flat_${mode}_${corner}_clear_path_ps $output [format %.1f $slack] from $start"
+    }
+    report_checks -from [all_inputs] -through $async_pins -to [all_outputs] -path_delay max \
+      -group_path_count 1 -format full_clock_expanded -digits 1
+  }
+  foreach output {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid} {
+    if {![dict exists $clear_slack $output]} {
+      lappend clear_faults "no path through a clear to $output"
+    }
+  }
+  dict for {output slack} $clear_slack {
+    if {$slack < 0} {
+      lappend clear_faults "$output [format %.1f $slack] ps"
+    }
+  }
+  if {[dict size $clear_slack] > 0} {
+    puts "figure flat_${mode}_${corner}_clear_path_worst_ps [format %.1f [tcl::mathfunc::min {*}[dict values $clear_slack]]]"
+  }
+}
+
 set faults {}
 if {$setup < 0} {
   lappend faults "setup [format %.1f $setup] ps"
@@ -410,6 +448,9 @@ if {[llength $input_faults] > 0} {
 }
 if {[llength $scan_en_faults] > 0} {
   lappend faults "scan_en: [join [lrange $scan_en_faults 0 4] {, }]"
+}
+if {[llength $clear_faults] > 0} {
+  lappend faults "through asynchronous clears: [join [lrange $clear_faults 0 4] {, }]"
 }
 if {[llength $untimed_si] > 0} {
   lappend faults "[llength $untimed_si] SI pins without a hold check: [join [lrange $untimed_si 0 4] {, }]"

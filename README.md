@@ -93,7 +93,7 @@ the specification counts each SRAM's power in its place.
 | `make gds views LEVEL=fqa_lane_pair` | a level through synthesis, floorplan, grid, scan, placement, chains, clock tree, routing, post-route repair, fill, GDS and the hand-off views (also `LEVEL=fqa_top`) |
 | `make scan-shift` | shifts a random pattern through every chain of both routed netlists with the staggered phases (Icarus), and a broken chain that must fail |
 | `make scan-shift-timed` | both levels' chains with the routed netlists' cell and wire delays from an SDF at SS and FF, and a flop clocked a quarter period late that must fail the partition (the top took 38 minutes a corner in the route-12 run; `scan-shift-timed-pair`, `scan-shift-timed-top-ss` and `scan-shift-timed-top-ff` run the parts alone) |
-| `make flat-timing` | the whole block flat in OpenSTA, both netlists with their parasitics, func and shift at SS and FF, and a bad SDC that must fail |
+| `make flat-timing` | the whole block flat in OpenSTA, both netlists with their parasitics, func and shift at SS and FF; in func at SS also every path from a port through a register's asynchronous clear or preset to an output, against that output's budget, with OpenSTA's preset and clear arcs turned on; and bad SDCs that must fail |
 | `make check-routed` | SLVT share, partition utilization, channels, hold-buffer area and chain balance on the routed databases, and a bad input that must fail |
 | `make ir-routed` | static IR drop of both routed levels in func (the workload's per-instance power from each level's sign-off run, so it runs after `signoff`) and shift, and the block's drop at 1.25 times the heavier load of each level |
 | `make boundary-timing` | each partition pin's worst func setup and hold through the partitions' timing views against the flat netlists, at SS and FF |
