@@ -376,7 +376,8 @@ does not exist yet.
      - high
      - The AXI domain's synchronizer is cleared by axi_rst_n itself (fqa_reset_sync),
        and the five outputs are gated with its output.
-     - testbench run axi_reset_outputs
+     - testbench run axi_reset_outputs; flat timing's check of the paths through
+       asynchronous clears (func, SS)
    * - C19
      - scan_en was held by case analysis in every mode, so no mode timed it to the SE
        pins or the capture gates, though it is the scan port that switches at test.

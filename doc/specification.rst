@@ -1049,6 +1049,12 @@ In func mode no register samples a scan output, so its setup is timed in shift o
 and flat timing shows that every path to scan_out starts at the last register of its
 chain.
 
+axi_rst_n reaches the five AXI readies and valids through the asynchronous clear of
+the AXI reset synchronizer, and that path must meet the AXI outputs' 1,100 ps budget
+in func mode. OpenSTA leaves preset and clear arcs off, so sign-off does not time it.
+Flat timing turns them on in func mode at SS and holds every path from a port through
+an asynchronous clear or preset to an output to that output's budget.
+
 The S3 loop has about 950 ps for logic. The kit's DFFHQNx1 at SS has a clock-to-output
 delay of 66 ps unloaded and a setup time of 30 ps (OpenSTA on the SS Liberty), which
 with the 35 ps uncertainty leaves 1,045 ps. The 5% late derate on a path of about
