@@ -345,9 +345,9 @@ scan-shift:
 	fi
 	@echo "scan shift: fails as it must with one scan input tied low ($$(grep -h '^FAIL chain' build/scan_shift/broken.log | head -1))"
 
-# both levels' chains with the routed netlists' delays at SS and FF (the top took 38
-# minutes a corner in route-12's run, so its corners are targets of their own that can
-# run side by side); a flop clocked a quarter period late must fail the partition
+# both levels' chains with the routed netlists' delays at SS and FF (the top took about
+# 85 minutes a corner in signoff-39's run, so its corners are targets of their own that
+# can run side by side); a flop clocked a quarter period late must fail the partition
 scan-shift-timed: scan-shift-timed-pair scan-shift-timed-top-ss scan-shift-timed-top-ff
 
 scan-shift-timed-pair:
@@ -490,7 +490,7 @@ check-routed:
 # project's own checks. The steps run side by side as far as their inputs allow, at most
 # SIGNOFF_JOBS at a time: the partition's checks while the top is built, then the top's
 # sign-off run and shorter checks ahead of its views and its two timed scan shift runs
-# (about 70 and 45 minutes). Each step writes its own log in build/signoff_steps; the end
+# (about 85 minutes each). Each step writes its own log in build/signoff_steps; the end
 # lists every step's verdict and counts them. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv after a change that moves the figures.
 SIGNOFF_JOBS := 4

@@ -925,3 +925,23 @@ that the run did not reach the stage that gives the figure.
      - 0
      - 4,271.3
      - `route-25 and signoff-36/37 <2026-12-26-capture-mask-clock.rst>`__
+   * - signoff-38
+     - fqa_lane_pair
+     - whole sign-off run on route-24 with ``--record`` (``make signoff`` of commit b44006f, no stage rebuilt); SIGNOFF PASS, 28 passed, the figures of signoff-36
+     - +11.8
+     - 0
+     - +7.6 func and shift at FF
+     - 0
+     - 0
+     - 3,372.5
+     - `signoff-38/39 <2026-12-26-route-25-signoff.rst>`__
+   * - signoff-39
+     - fqa_top
+     - whole sign-off run on route-25 with ``--record`` (same ``make signoff``); SIGNOFF PASS, 29 passed, the figures of signoff-37; every project step of the run passed, the timed top scan shift, routed IR, views and pin check included, and flat timing's paths through clears read +949.2 ps or more
+     - +7.2
+     - 0
+     - +7.2 func at FF, +8.6 shift at FF
+     - 0
+     - 0
+     - 4,271.3
+     - `signoff-38/39 <2026-12-26-route-25-signoff.rst>`__

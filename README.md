@@ -16,23 +16,23 @@ AXI domain's reset is asserted as axi_rst_n falls, so that the AXI readies and v
 are low at every aclk edge of the reset (review row C18), and the test control gate
 opens only for a reset or a TEST_CONTROL write, so that func mode times the
 capture-mask registers (C20). Shift times scan_en as a scan port at both levels (C19),
-and the capture-mask exception states its own clock and bound. `make signoff
-SIGNOFF_FLAGS=--record` ran on commit 506417c in the project folder (route-25). It
-rebuilt the top from synthesis on route-24's partition, which its inputs left as it
-was. Both levels are signed off on this change: signoff-36 (partition) gave SIGNOFF
-PASS with 28 checks passed, setup +11.8 ps at SS and hold +7.6 ps at FF, and
-signoff-37 (top) gave SIGNOFF PASS with 29 checks passed, setup +7.2 ps at SS and hold
-+7.2 ps at FF. Of the run's own steps, the top's timing views and the pin check that
-reads them, the top's timed scan shift at SS and FF and the routed IR run were still
-running when this commit landed, so the rows for pins, scan shift and the block's IR
-drop still name earlier runs.
+and the capture-mask exception states its own clock and bound. The path from
+axi_rst_n through the AXI reset synchronizer's clear to the AXI readies and valids is
+timed by flat timing with OpenSTA's clear arcs turned on. The top was laid out on
+commit 506417c (route-25, from synthesis on route-24's partition), and one `make
+signoff SIGNOFF_FLAGS=--record` of commit b44006f in the project folder, which changes
+no stage input, ran every step on those databases: signoff-38 (partition) gave SIGNOFF
+PASS with 28 checks passed, setup +11.8 ps at SS and hold +7.6 ps at FF, signoff-39
+(top) gave SIGNOFF PASS with 29 checks passed, setup +7.2 ps at SS and hold +7.2 ps at
+FF, and every project step passed. Both levels are signed off on this change.
 
 The changes and their runs are recorded in
 [runs/2026-12-25-axi-reset-and-scan-enable.rst](runs/2026-12-25-axi-reset-and-scan-enable.rst),
 [runs/2026-12-26-axi-reset-and-scan-enable-signoff.rst](runs/2026-12-26-axi-reset-and-scan-enable-signoff.rst)
-and [runs/2026-12-26-capture-mask-clock.rst](runs/2026-12-26-capture-mask-clock.rst).
-Rows of the table below that name route-24, route-25, signoff-35, signoff-36 or
-signoff-37 come from those runs. The others come from the runs that they name, on the
+[runs/2026-12-26-capture-mask-clock.rst](runs/2026-12-26-capture-mask-clock.rst) and
+[runs/2026-12-26-route-25-signoff.rst](runs/2026-12-26-route-25-signoff.rst).
+Rows of the table below that name route-24, route-25, signoff-35, signoff-38 or
+signoff-39 come from those runs. The others come from the runs that they name, on the
 RTL and constraints before the changes.
 
 Release 1.0 is commit 8e5e7d9, the frozen RTL of commit 23f2f41. One `make signoff` of
@@ -48,31 +48,31 @@ repeat (see Open items), and no later release has been made.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| clock | 1.176 ns at SS, 35 ps setup and 10 ps hold uncertainty, 5% OCV | partition: setup +11.8 ps at SS and hold +7.6 ps at FF in func and shift, shift setup +3,895 ps at SS (scan_en to an SE pin); top: func setup +7.2 ps at SS, hold +7.2 ps at FF in func and +8.6 ps in shift, shift setup +408.3 ps at SS (rst_n to its synchronizer); flat timing: func setup +11.1 ps at SS, func hold +0.8 ps at FF (desc_valid[1] into partition 0), shift hold +7.6 ps at FF | signoff-36 (partition, route-24), signoff-37 (top, route-25), make flat-timing (route-25) | met |
-| throughput | 1 decision per cycle per lane | 1.0 in every lane (workload run) | signoff-36 and signoff-37 (bench) | met on RTL |
+| clock | 1.176 ns at SS, 35 ps setup and 10 ps hold uncertainty, 5% OCV | partition: setup +11.8 ps at SS and hold +7.6 ps at FF in func and shift, shift setup +3,895 ps at SS (scan_en to an SE pin); top: func setup +7.2 ps at SS, hold +7.2 ps at FF in func and +8.6 ps in shift, shift setup +408.3 ps at SS (rst_n to its synchronizer); flat timing: func setup +11.1 ps at SS, func hold +0.8 ps at FF (desc_valid[1] into partition 0), shift hold +7.6 ps at FF | signoff-38 (partition, route-24), signoff-39 (top, route-25), make flat-timing (route-25) | met |
+| throughput | 1 decision per cycle per lane | 1.0 in every lane (workload run) | signoff-38 and signoff-39 (bench) | met on RTL |
 | admission latency | at most 7 cycles | 6 cycles (decision at the port from edge a+5) | testbench, every run | met on RTL |
 | round broadcast | all eight copies within 5 cycles | written at edge 5 after the report's acceptance | testbench, drain run | met on RTL |
 | cells | about 98,000 (21,000 a partition, 14,000 top) | this commit: 19,489 synthesized a partition and 26,694 top, 104,650 in all; placed 22,366 a partition (route-24) and 31,736 top (route-25), 121,200 in all | synthesis, make check-routed | recorded |
 | SRAM macros | 48 | 48 (WAYS 4) | synthesis | met |
 | SLVT share | at most 25% of cells | 10.6% (partition, route-24), 7.6% (top, route-25), routed | make check-routed | met |
-| partition utilization | 53% | 52.95% of the core, routed (signoff-36) | signoff-36 | met |
+| partition utilization | 53% | 52.95% of the core, routed (signoff-38) | signoff-38 | met |
 | channels | at most 10 um | 8.64 um | floorplan | met |
-| outline | 5:1 strip; at most 11,660 um2 (partition) and 67,500 um2 (top) | partition 116.64 x 99.90 um, 11,652 um2 (signoff-36); top 584.064 x 115.56 um (5.05:1), 67,494 um2 (signoff-37) | signoff | met |
-| routing layers | partitions M1-M6, top M1-M7, M8-M9 grid only | partition within M2-M6, 0 router violations (signoff-36); top within M2-M7, 0 router violations (signoff-37) | signoff | met |
-| static IR drop | 3% at 1.25 times the heavier load | partition at 1x, func workload: 0.31% (VDD) / 0.28% (VSS) against its 0.6% share (signoff-35); before this change, top 0.78% against 1.8% (signoff-18, sign-off's own check), 1.31% / 1.31% fed from the bumps; the block, levels added at 1.25 times the heavier (func) load: 2.03% / 2.00% against 3%; shift 0.06% / 0.05% (partition) and 0.14% / 0.19% (top) at 1x (route-12) | signoff-35, signoff-18, make ir-routed (route-12) | met (estimates: SRAM power from the specification) |
-| port budgets | 530 ps, 590 ps, 470 ps, 1,100 ps, 4 ns | sign-off's sdc check passes at both levels (signoff-36, signoff-37); scan_en is timed in shift against the phase of every SE pin and capture gate that it reaches: worst setup +3,895 ps at SS in the partition, +4,259.6 ps at SS to the top's SE pins and +5,268.1 ps to a capture gate, hold +28.7 ps at FF at the top; flat timing per phase at SS: setup to SE pins +3,295.0 to +3,647.0 ps, hold +89.6 to +515.9 ps, arrival spread 2,165.2 ps (p0), 6,296.3 ps (p1), 2,424.9 ps (p2) and 6,599.4 ps (p3) | signoff-36, signoff-37, make flat-timing (route-25) | met |
-| hold, lockup latches, hold buffers, chain balance | both modes and corners, under 8%, within 10% | hold +7.6 ps (partition) at FF in both modes (signoff-36); top +7.2 ps in func and +8.6 ps in shift at FF (signoff-37); hold buffers 4.7% (partition) and 5.4% (top), the block's 42 chains of 454 to 455 flops, 0.2% off the mean (route-25); no chain crosses a phase, so no lockup latch | signoff, make check-routed | met |
-| scan shift | every chain shifts | the partition's 8 chains with route-24's cell and wire delays at SS and FF, and a flop clocked a quarter period late fails as it must; before this change, the block's 42 chains shift a random pattern with random functional inputs, each driven and strobed against its own phase, without delays and with route-12's delays at SS and FF | make scan-shift-timed-pair, make scan-shift and make scan-shift-timed (route-12) | met (the top before this change) |
-| pins | descriptors north over their lanes, decisions and drain south, clk south middle, AXI and scan west | every group on its edge and lane in the top's abstract, 1,123 pins (route-12) | make check-pins | met (before this change) |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | partition: 100% lines and branches, 29 of 30 and 20 of 20 mutants (signoff-36); top: 100% lines and 99.18% branches, 30 of 30 and 20 of 20 mutants (signoff-37) | signoff | met |
-| control outputs after reset | none unknown | none unknown from the eighth cycle (Icarus, four-state) | make check-fourstate (CI, commit 506417c) | met on RTL |
+| outline | 5:1 strip; at most 11,660 um2 (partition) and 67,500 um2 (top) | partition 116.64 x 99.90 um, 11,652 um2 (signoff-38); top 584.064 x 115.56 um (5.05:1), 67,494 um2 (signoff-39) | signoff | met |
+| routing layers | partitions M1-M6, top M1-M7, M8-M9 grid only | partition within M2-M6, 0 router violations (signoff-38); top within M2-M7, 0 router violations (signoff-39) | signoff | met |
+| static IR drop | 3% at 1.25 times the heavier load | sign-off's own check, func workload at 1x: partition 0.31% (VDD) / 0.28% (VSS) against its 0.6% share, top 0.78% / 0.77% against its 1.8% share; fed from the bumps at 1x: partition func 0.31% / 0.29% (29.2 mW) and shift 0.04% / 0.04% (2.7 mW), top func 1.32% / 1.31% (134.4 mW) and shift 0.14% / 0.21% (14.4 mW); the block, levels added at 1.25 times the heavier (func) load of each: 2.03% / 2.00% against 3% | signoff-38, signoff-39, make ir-routed (route-25) | met (estimates: SRAM power from the specification) |
+| port budgets | 530 ps, 590 ps, 470 ps, 1,100 ps, 4 ns | sign-off's sdc check passes at both levels (signoff-38, signoff-39); axi_rst_n through the AXI reset synchronizer's clear to the AXI readies and valids: +949.2 ps (s_axi_wready) or more at SS in flat timing; scan_en is timed in shift against the phase of every SE pin and capture gate that it reaches: worst setup +3,895 ps at SS in the partition, +4,259.6 ps at SS to the top's SE pins and +5,268.1 ps to a capture gate, hold +28.7 ps at FF at the top; flat timing per phase at SS: setup to SE pins +3,295.0 to +3,647.0 ps, hold +89.6 to +515.9 ps, arrival spread 2,165.2 ps (p0), 6,296.3 ps (p1), 2,424.9 ps (p2) and 6,599.4 ps (p3) | signoff-38, signoff-39, make flat-timing (route-25) | met |
+| hold, lockup latches, hold buffers, chain balance | both modes and corners, under 8%, within 10% | hold +7.6 ps (partition) at FF in both modes (signoff-38); top +7.2 ps in func and +8.6 ps in shift at FF (signoff-39); hold buffers 4.7% (partition) and 5.4% (top), the block's 42 chains of 454 to 455 flops, 0.2% off the mean (route-25); no chain crosses a phase, so no lockup latch | signoff, make check-routed | met |
+| scan shift | every chain shifts | the block's 42 chains and the partition's 8 shift a random pattern with random functional inputs, each driven and strobed against its own phase, without delays and with the routed netlists' cell and wire delays at SS and FF; a tied scan input and a flop clocked a quarter period late fail as they must | make scan-shift and make scan-shift-timed (route-24 partition, route-25 top) | met |
+| pins | descriptors north over their lanes, decisions and drain south, clk south middle, AXI and scan west | every group on its edge and lane in the top's abstract, 1,123 pins | make check-pins (route-25) | met |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | partition: 100% lines and branches, 29 of 30 and 20 of 20 mutants (signoff-38); top: 100% lines and 99.18% branches, 30 of 30 and 20 of 20 mutants (signoff-39) | signoff | met |
+| control outputs after reset | none unknown | none unknown from the eighth cycle (Icarus, four-state) | make check-fourstate (CI, commit b44006f) | met on RTL |
 
 ## Layout
 
 | level | outline | SRAMs | picture |
 |---|---|---|---|
 | fqa_lane_pair | 116.64 x 99.90 um | 8 fakeregfile_128x64, 2 fakeregfile_64x64 | [routed](runs/pictures/fqa_lane_pair_routed.png) (route-24), [placed](runs/pictures/fqa_lane_pair_placed.png) (route-2) |
-| fqa_top | 584.064 x 115.56 um | 8 fakeregfile_64x64, 4 fqa_lane_pair | [routed](runs/pictures/fqa_top_routed.png) (route-25), [pins](runs/pictures/fqa_top_pins.png) (route-12), [placed](runs/pictures/fqa_top_placed.png) (route-4, 601.344 um wide) |
+| fqa_top | 584.064 x 115.56 um | 8 fakeregfile_64x64, 4 fqa_lane_pair | [routed](runs/pictures/fqa_top_routed.png) (route-25), [pins](runs/pictures/fqa_top_pins.png) (route-25), [placed](runs/pictures/fqa_top_placed.png) (route-4, 601.344 um wide) |
 
 ## Building and testing
 
@@ -89,10 +89,10 @@ the specification counts each SRAM's power in its place.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the four-state reset check, the equivalence proof of partition mutant 30, the partition through placement with its constraint and floorplan checks, the checks' bad-input cases, and the early sign-off run of both levels (about 15 minutes) |
-| `make signoff` | both levels from a clean checkout to GDS and views, the whole `signoff` run of each, then the project's own checks below; the steps run side by side where their inputs allow (at most 4 at a time, `SIGNOFF_JOBS`), each into its own log in `build/signoff_steps/`, and the last lines list each step's verdict; `SIGNOFF_FLAGS=--record` makes both sign-off runs renew `runs/signoff.csv` (4 hours 15 minutes on 15 cores in the route-12 run) |
+| `make signoff` | both levels from a clean checkout to GDS and views, the whole `signoff` run of each, then the project's own checks below; the steps run side by side where their inputs allow (at most 4 at a time, `SIGNOFF_JOBS`), each into its own log in `build/signoff_steps/`, and the last lines list each step's verdict; `SIGNOFF_FLAGS=--record` makes both sign-off runs renew `runs/signoff.csv` (4 hours 15 minutes on 15 cores in the route-12 run, which built both levels, and 2 hours 6 minutes in the signoff-39 run, which rebuilt no stage) |
 | `make gds views LEVEL=fqa_lane_pair` | a level through synthesis, floorplan, grid, scan, placement, chains, clock tree, routing, post-route repair, fill, GDS and the hand-off views (also `LEVEL=fqa_top`) |
 | `make scan-shift` | shifts a random pattern through every chain of both routed netlists with the staggered phases (Icarus), and a broken chain that must fail |
-| `make scan-shift-timed` | both levels' chains with the routed netlists' cell and wire delays from an SDF at SS and FF, and a flop clocked a quarter period late that must fail the partition (the top took 38 minutes a corner in the route-12 run; `scan-shift-timed-pair`, `scan-shift-timed-top-ss` and `scan-shift-timed-top-ff` run the parts alone) |
+| `make scan-shift-timed` | both levels' chains with the routed netlists' cell and wire delays from an SDF at SS and FF, and a flop clocked a quarter period late that must fail the partition (the top took about 85 minutes a corner beside other steps in the signoff-39 run; `scan-shift-timed-pair`, `scan-shift-timed-top-ss` and `scan-shift-timed-top-ff` run the parts alone) |
 | `make flat-timing` | the whole block flat in OpenSTA, both netlists with their parasitics, func and shift at SS and FF; in func at SS also every path from a port through a register's asynchronous clear or preset to an output, against that output's budget, with OpenSTA's preset and clear arcs turned on; and bad SDCs that must fail |
 | `make check-routed` | SLVT share, partition utilization, channels, hold-buffer area and chain balance on the routed databases, and a bad input that must fail |
 | `make ir-routed` | static IR drop of both routed levels in func (the workload's per-instance power from each level's sign-off run, so it runs after `signoff`) and shift, and the block's drop at 1.25 times the heavier load of each level |
@@ -136,11 +136,6 @@ Every item that a check misses stands in `signoff/pending` with its figure and c
 the command's checks as `LEVEL:check` and the project's own checks by name. None
 stands: both levels pass. Left open, without a failing check:
 
-- Sign-off times no path from the axi_rst_n pin through the AXI reset synchronizer's
-  asynchronous clear to the five AXI outputs that it gates, since OpenSTA leaves the
-  preset and clear arcs off by default. A probe with those arcs on timed them at
-  +949.1 ps or more against the outputs' 1,100 ps budget on route-25 (SS), but no
-  check of the project runs it ([record](runs/2026-12-26-capture-mask-clock.rst)).
 - Flat timing reads the top's func hold at FF at +0.8 ps, at desc_valid[1] into
   partition 0's lane 1 (route-25), where sign-off, on the partition's timing views,
   reads +7.2 ps at the worst input. Both pass; the margin of the flat figure is thin.
